@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan review and their fixes
+.. ===========================================================================
+
+##########################
+Hepatica-BEV Design Review
+##########################
+
+1 Plan review
+=============
+
+The plan of the block was reviewed before design work by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only the faults they could show. The
+plan was then fixed, and no requirement was eased. The fixes are part of the
+Hepatica-BEV Specification.
+
+Each finding is listed below with its failing case, its severity, the fix and
+the test or run that covers it. A cover that can only run on a routed database
+is marked pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Node (20, 8) has slot A on camera 0 (u = 1900) and node (21, 8) on
+       camera 1 (u = 100). The patch takes camera 0 from its top-left node but
+       interpolates u from all four corners, so sample 2x = 984 asks camera 0
+       for column 1000 instead of about 1950. All patches on a camera boundary
+       are wrong.
+     - serious
+     - Each node carries two coordinate pairs tagged with their cameras, and
+       each corner uses the pair of the slot's camera. A corner without a
+       match sets the table error and the cell is filled.
+     - model unit test, workload and random (camera changes in T_MAIN),
+       tblerr_ahb
+   * - R2
+     - A blend ramp from 32 to 0 across one node span gives weights of 23 and
+       22 to two samples of one cell. Weights per sample need 112 to 113 bits
+       a FIFO entry against the 96 bits of three 256x32 macros.
+     - serious
+     - One blend weight per cell, interpolated at sample 0. The entry is 94
+       bits at 4 lanes, and 96 with the phase of the beat.
+     - model unit test, gains (later frames blend across the ramps)
+   * - R3
+     - With ready always high and L = 256, beats 0 to 255 fill the FIFO. The
+       credit of beat 0, returned at edge 256, reaches the request register
+       for edge 257, so one bubble falls every 257 cycles (127.0 against 127.5
+       M cells/s).
+     - serious
+     - Row n mod 256 is reused by beat n + 256, whose handshake edge is the
+       last edge at which beat n may return, so there is no credit stall. The
+       outstanding count flags late and unexpected returns.
+     - lat256, lat1
+   * - R4
+     - The north row ends at x = 2433 um while a column of 784.5 um macros at
+       the east edge starts at x = 1796 um. 638 um of the third remap macro's
+       pin edge faces the column's top across a 40 um gap, with no room for
+       capture flops or nets, and the AHB corner is boxed in.
+     - serious
+     - The column's top stays at least 150 um below the north row, and the
+       east pins move below the column.
+     - floorplan check, placement run (congestion map)
+   * - R5
+     - At the kit's slow delays a stage with an 11-bit subtraction, partial
+       products and three compression levels takes about 4.4 ns, and a stage
+       with only a 16-bit final add about 2.3 ns. The spread is 2.1 ns before
+       routing, against 1.96 ns.
+     - serious
+     - Each multiply is one compression tree with its rounding constant
+       folded in and no subtraction, split at the level that balances the two
+       stages. Cut points come from the first synthesis, with a target spread
+       of 1.5 ns.
+     - placement run, pending: routing run
+   * - R6
+     - Three lanes were refused although the range is 2 to 4, yet 3 lanes
+       (about 88,000 cells, 95.6 M cells/s) is the natural step down if 4 lanes
+       do not fit.
+     - serious
+     - Samples are issued in order and each beat takes the next LANES samples.
+       The reduction carries a partial sum across beats.
+     - model unit test (cases lanes3 and lanes2), extra testbench runs at
+       LANES = 3 and 2
+   * - R7
+     - After power-up the first band update reads macros that nothing has
+       written, so ``ev_data`` is unknown. After a core reset in mid-frame the
+       old contents stay while the base offsets return to zero.
+     - serious
+     - A 64-bit ``row_valid`` register, cleared by the core reset, makes each
+       row read as zero until its first update.
+     - core_reset, both_resets
+   * - R8
+     - ``hresetn`` rises between hclk edges e0 and e1. A reset synchronizer
+       keeps the slave in reset until after e2, so a NONSEQ sampled at e2
+       completes with OKAY at e3 while its write is dropped.
+     - serious
+     - ``hresetn`` is released synchronously by the fabric and resets the
+       slave directly, timed as an hclk input.
+     - fabric_reset
+   * - R9
+     - A request at cycle 0 with L = 200, then a core reset of 160 ns and a new
+       request near cycle 60. The stale return at cycle 200 is paired with the
+       new request's weights without any error.
+     - serious
+     - After core reset release, requests are held off and returns dropped
+       for 256 cycles.
+     - core_reset (the fetch engine model keeps returning)
+   * - R10
+     - The first-row read of band 0 returns the previous frame's last band,
+       which the flush has already applied.
+     - minor
+     - Band 0 discards that read.
+     - evidence
+   * - R11
+     - Flat synthesis merges the per-lane copies of the gains, blend enable
+       and stage valids.
+     - minor
+     - Synthesis keeps the copies.
+     - pending: routing run (fanout report)
+   * - R12
+     - The two-port macro's read access of 5.25 ns holds only at the lightest
+       load, and realistic loads give 5.3 to 5.4 ns.
+     - minor
+     - The specification states the range.
+     - placement run (timing of the head register)
+   * - R13
+     - Scan shift drives random enables into the macros and trips the wrapper
+       assertion.
+     - minor
+     - The wrappers hold the memory enables low while ``scan_en`` is high.
+     - scan shift simulation of the stitched netlist
+   * - R14
+     - A core reset during an AHB table write leaves the response and the word
+       undetermined.
+     - minor
+     - The Hepatica-BEV Interface states the response and that the word is
+       undefined.
+     - xfer_reset (core reset in each hclk cycle of a table write)
+
+2 Second review
+===============
+
+A second review of the plan found two more faults, which are fixed in the
+Hepatica-BEV Specification and in the model. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The lane filter took the edge of every fill area for a lane marking.
+       Take road luma 300 and fill luma 0 from an even column X0 on. At
+       x = X0 - 3, S(x) = S(x - 4) = 1200 and S(x + 4) = 0 give a response of
+       150, and x = X0 - 4 gives 113. Over the 16 rows of a band that is an
+       observation of 33 a frame, and with a decay of 240/256 the cell
+       saturates at 255. The result is a permanent false line along the
+       truck.
+     - serious
+     - The response is forced to zero when any cell from x - 5 to x + 6 is a
+       fill cell.
+     - model unit test, workload, random and evidence (T_MAIN has a fill
+       region)
+   * - S2
+     - Gain sums kept per slot mix the two cameras when the primary camera
+       changes inside an overlap. Take a seam in the front and left overlap,
+       with slot A on the front camera and B on the left on one side, the
+       reverse on the other, N samples on each side, front luma 400 and left
+       luma 500. Both slot sums are 900N, the ratio is 1 and blending is
+       enabled, although the cameras differ by 25% and the ratio should be
+       1.25.
+     - serious
+     - The sums are kept per camera pair and per camera, not per slot.
+     - model unit test, gains (T_MAIN has both slot orders in one overlap)

@@ -1,0 +1,830 @@
+.. ===========================================================================
+.. spec.rst
+.. Specification of the hepatica_bev block
+.. ===========================================================================
+
+##########################
+Hepatica-BEV Specification
+##########################
+
+1 Design
+========
+
+Hepatica-BEV remaps the images of four cameras onto one ground grid around
+the truck and accumulates lane-marking evidence on a coarser grid. The ground
+grid has 768 lateral by 1024 longitudinal cells of 4 cm, in raster order with
+the lateral index x fastest. Each cell is box-sampled 2 x 2 from up to two
+cameras. Each sample is interpolated bilinearly, corrected by a gain per
+camera and channel, and blended across camera overlaps. The evidence grid has
+256 x 64 cells of 8 bits (8 cm lateral by 64 cm longitudinal). It is rolled by
+the predicted ego shift, decayed and accumulated once a frame.
+
+The block is hardened as one flat block, ``hepatica_bev``, in IHP SG13G2. It
+holds about 110,000 standard cells (estimate, section 18) and eleven SRAM
+macros. The compute clock ``core_clk`` runs at 127.5 MHz (7.84 ns). The
+AHB-Lite slave runs on the fabric clock ``hclk`` at 100 MHz, which is
+asynchronous to ``core_clk``.
+
+The size parameter ``LANES`` may be 2, 3 or 4, and the hardened block has 4.
+A lane processes one sample a cycle for both camera slots, so the block
+delivers LANES/4 cells a cycle. At 4 lanes a frame of 786,432 cells takes
+786,432 cycles (6.17 ms) of the 16.67 ms frame period at 60 frames/s. The rest
+of the period is blanking, in which the evidence flush and the gain iterations
+run. Widths and figures in this document are at 4 lanes unless stated.
+
+All stages round half up and saturate to 10 bits unless stated otherwise.
+The Python reference model is bit-exact to the block at its ports, and the
+arithmetic below is the definition that both follow. Ports and registers are
+specified in the Hepatica-BEV Interface.
+
+The RTL freeze is not declared. The outline joins the specification's limits
+at freeze.
+
+2 Units
+=======
+
+The block contains the units listed below, one module per file. Macros, clock
+gates and synchronizers are instantiated only through the wrappers.
+
+=================  ==========================  ========  ==========================================================
+Unit               Module                      Clock     Function
+=================  ==========================  ========  ==========================================================
+AHB slave          ``bev_ahb_slave``           hclk      AHB-Lite decode, fabric-side registers, crossing, interrupt
+Control            ``bev_control``             core_clk  core-side registers, frame sequencing, status
+Remap table        ``bev_remap_table``         core_clk  three 512x64 macros, table load, node reads
+Address generator  ``bev_addr_gen``            core_clk  node interpolation, request beats, weights FIFO write
+Weights FIFO       ``bev_weights_fifo``        core_clk  three two-port 256x32 macros, head register
+Sampling lane      ``bev_lane`` (x LANES)      core_clk  bilinear, gain and blend for one sample and both slots
+Reduction          ``bev_reduce``              core_clk  sum of four samples, fill colour, BEV output register
+Lane filter        ``bev_lane_filter``         core_clk  lateral lane-marking filter on luma
+Evidence           ``bev_evidence``            core_clk  band partial sums, band update, roll, evidence output
+Gain estimator     ``bev_gain_est``            core_clk  overlap sums, ratio iteration, blend enable
+Ego predictor      ``bev_ego_pred``            core_clk  steady-state Kalman predictor of the ego shift
+Memory wrappers    ``sram_1p_512x64``,         core_clk  macro pins, capture flops, tie-offs, scan hold
+                   ``sram_1p_256x32``,
+                   ``sram_2p_256x32``
+Clock gate         ``clock_gate``              any       kit's ``sg13g2_slgcp_1``
+Synchronizers      ``sync_2ff``,               any       two-flop synchronizer, reset synchronizer
+                   ``reset_sync``
+=================  ==========================  ========  ==========================================================
+
+3 Data path
+===========
+
+3.1 Samples and beats
+---------------------
+
+Sample k (0 to 3) of cell (x, y) is the point (2x + i, 2y + j) of a
+1536 x 2048 sample grid, with i = k mod 2 and j = k / 2. Samples are issued
+cell by cell in raster order, and samples 0 to 3 in order within a cell. Beat b
+carries samples LANES·b to LANES·b + LANES - 1, and lane l carries sample
+LANES·b + l. A frame has 4 x 768 x rows samples, a multiple of LANES, so no
+beat is partial.
+
+The phase of a beat is the sample index of lane 0, (LANES·b) mod 4. Lane l
+belongs to cell 0 of the beat if phase + l < 4, and to cell 1 otherwise. Cell 0
+completes in the beat if phase + LANES >= 4. No beat completes more than one
+cell. At 4 lanes the phase is always 0 and each beat holds one whole cell.
+
+3.2 Remap table
+---------------
+
+The remap table holds 33 x 33 nodes. Node (m, n), with m lateral and n
+longitudinal (0 to 32 each), sits at sample point (48m, 64n) and has the index
+k = 33n + m. The table is a flat array of 1536 words of 64 bits. Word w is row
+w mod 512 of macro w / 512.
+
+The words are used as follows.
+
+============  =====================================================================
+Words         Content
+============  =====================================================================
+0 to 1088     coordinate word of node w, two coordinate pairs
+1089 to 1361  attributes, four a word, node k in word 1089 + k/4, bits [16(k mod 4) +: 16]
+1362 to 1535  unused, readable and writable
+============  =====================================================================
+
+A coordinate word holds two pairs of unsigned Q11.5 source coordinates.
+
+========  ======  ===============================
+Bits      Field   Meaning
+========  ======  ===============================
+[15:0]    u0      pair 0, horizontal coordinate
+[31:16]   v0      pair 0, vertical coordinate
+[47:32]   u1      pair 1, horizontal coordinate
+[63:48]   v1      pair 1, vertical coordinate
+========  ======  ===============================
+
+The 16-bit attribute of a node has the fields below. Bits [9:4] describe the
+patch whose top-left corner the node is.
+
+=========  ======================================================================
+Bits       Field
+=========  ======================================================================
+[1:0]      camera of pair 0
+[3:2]      camera of pair 1
+[5:4]      camA, camera of slot A (the primary camera) for the patch
+[7:6]      camB, camera of slot B for the patch
+[8]        enB, slot B enable for the patch
+[9]        any, the patch has a camera
+[15:10]    blend weight at the node, 0 to 63 (used as given, result clamped to 32)
+=========  ======================================================================
+
+A node that borders two camera regions carries one coordinate pair in each
+camera. A node may border patches of at most two cameras.
+
+3.3 Address interpolation
+-------------------------
+
+For sample point (sx, sy) the patch and the offsets within it are::
+
+    m = sx / 48        a = sx - 48m        (m 0..31, a 0..47)
+    n = sy >> 6        b = sy & 63         (n 0..31, b 0..63)
+
+The corners are C00 = node (m, n), C10 = (m+1, n), C01 = (m, n+1) and
+C11 = (m+1, n+1). All four samples of a cell fall in one patch, because 48 and
+64 are even, so the patch descriptor, the fill flag and the table error are
+per cell. The descriptor (camA, camB, enB, any) is taken from C00.
+
+Each coordinate (u or v) is interpolated from its corner values c00, c10, c01
+and c11 (16 bits each) as follows::
+
+    T      = c00*(48 - a) + c10*a                  22 bits
+    B      = c01*(48 - a) + c11*a                  22 bits
+    V      = T*(64 - b) + B*b                      28 bits
+    q      = (V + 1536) >> 10                      18 bits
+    result = (q * 174763) >> 19                    16 bits
+
+The last step is floor(q / 3), exact for q < 2^18, so the result is
+floor((V + 1536) / 3072), which is V / 3072 rounded half up. The request takes
+x = u_result >> 5 and fu = u_result & 31, and y = v_result >> 5 and
+fv = v_result & 31.
+
+3.4 Pair selection, fill and table error
+----------------------------------------
+
+For a slot whose camera is c, each corner supplies pair 0 if the camera of
+pair 0 is c, else pair 1 if the camera of pair 1 is c. A corner with neither
+has no match, which is a table error for that slot.
+
+A cell is a fill cell if ``any`` is 0, if slot A has a table error, or if enB
+is 1 and slot B has a table error. A table error in a cell with ``any`` = 1
+sets the sticky flag ``ERRORS.TABLE``. A fill cell is output in the fill
+colour (register ``FILL``).
+
+3.5 Blend weight
+----------------
+
+The blend weight w of a cell is interpolated once, at the point (2x, 2y) of
+its sample 0, with the formula of section 3.3 applied to the 6-bit weights of
+the four corners. The result is clamped to 32. A cell with enB = 0 has w = 32.
+
+3.6 Requests
+------------
+
+Each beat carries one quad request per lane and slot. The slot A request is
+{camA, yA, xA}. If enB is 1, the slot B request is {camB, yB, xB}. Otherwise
+slot B repeats the lane's slot A request and fractions, and its data is
+ignored. A fill cell issues its requests with all fields zero (camera 0,
+x 0, y 0, fractions 0), and its returned data is ignored. Each cell issues its
+samples, so the BEV stream has one cell per grid position, in order.
+
+4 Weights FIFO and returns
+==========================
+
+The side information of each beat is written into the weights FIFO at the
+request's handshake edge. The FIFO is three two-port 256x32 macros used as one
+96-bit word (macro 0 holds bits [31:0], macro 1 bits [63:32], macro 2 bits
+[95:64]) with 256 rows.
+
+The entry is laid out as follows. Unused bits are zero.
+
+==========================  ============================================================
+Bits                        Content
+==========================  ============================================================
+[20l + 10s +: 10]           lane l, slot s (0 = A, 1 = B): {fv[4:0], fu[4:0]}
+[20·LANES +: 14]            cell 0 information
+[20·LANES + 14 +: 14]       cell 1 information, used only at LANES = 3
+[95:94]                     phase of the beat
+==========================  ============================================================
+
+The 14-bit cell information is {sof, eol, fill, enB, camB[1:0], camA[1:0],
+w[5:0]}, with w in bits [5:0]. The flag sof marks cell (0, 0) of the frame and
+eol marks x = 767. The entry uses 96 bits at 4 lanes, 90 at 3 and 56 at 2.
+
+The return latency L is the number of core_clk edges from the handshake edge of
+a beat to the edge that registers its return in R0. The interface's contract
+is 1 <= L <= 256, with returns in request order. Row n mod 256 is written by
+beat n and reused by beat n + 256, whose handshake edge is at the earliest the
+last edge at which beat n may return. The 256 rows therefore sustain one beat a
+cycle at L = 256 with no credit stall, and the block issues requests without
+regard to the returns.
+
+The FIFO head is read in each cycle at the address rd_ptr + fe_ret_valid, where
+rd_ptr is the row of the oldest beat not yet returned. The multiplexer sits
+ahead of the macro's address pins, and the read data is captured into the head
+register at the same edge as the quad (R0). At L = 1 the row written at edge H
+would have to be read at edge H, which the macro cannot do, so the head
+register is loaded from a registered copy of the entry written at H.
+
+An outstanding count is incremented at each handshake and decremented at each
+accepted return. A return that arrives with a count of 0 is dropped and sets
+``ERRORS.NONE_OUTSTANDING``. A count above 256 means that a row was
+overwritten before its return, and sets ``ERRORS.LATE``.
+
+While the core is in reset, and for 256 core_clk cycles after its release,
+``fe_req_valid`` stays low and returns are dropped without an error and without
+a change of the count. A return that was in flight across a core reset can
+therefore never pair with a new request.
+
+5 Return-to-output span
+=======================
+
+5.1 Stages
+----------
+
+The quad beat and the head register are registered at the port in R0. The
+BEV cell leaves from the output register R9 exactly 9 cycles later, with no
+stall in between. The multiply, round and blend chain is cut into nine stages.
+Each multiply operation is one compression tree with its rounding constant
+folded in, split between two stages at the compression level that balances
+them. The form p00·(32 - fu) + p01·fu + 16 needs no subtraction.
+
+The stages are assigned as follows.
+
+=====  =======  ========================================================================
+Stage  Ends in  Logic
+=====  =======  ========================================================================
+S1     R1       horizontal bilinear of both rows, partial products, first compression levels
+S2     R2       remaining compression, final add, shift by 5
+S3     R3       vertical bilinear, first compression levels
+S4     R4       remaining compression, final add, shift by 5 (gain estimator tap)
+S5     R5       gain, 10 x 12 product, first compression levels
+S6     R6       remaining compression, final add with 512, shift by 10, saturation
+S7     R7       blend, first compression levels
+S8     R8       remaining compression, final add, shift by 5
+S9     R9       sum of the cell's four samples, add 2, shift by 2, fill select, output
+=====  =======  ========================================================================
+
+The latency from the edge that registers the return beat holding a cell's last
+sample to the edge that launches the cell from R9 is exactly 9 cycles. At 2 and
+3 lanes the samples of a cell's earlier beats are held as a partial sum ahead
+of S9, and the span starts at the beat that holds the last sample.
+
+The stage delay is the worst register-to-register data path delay of a stage
+at the slow corner. After routing, the stage delays of S1 to S9 must differ by
+at most 1.96 ns, which is 25% of the period. The design target is a spread of
+1.5 ns with each stage under 5.5 ns. The cut points are set from the first
+synthesis and checked after placement and after routing.
+
+No register from R0 to R9 may drive more than 32 sinks after routing.
+
+5.2 Arithmetic
+--------------
+
+Each lane computes the following for slot s of its sample and for each
+channel (Y, Cb and Cr). The pixels p00, p01, p10 and p11 are the quad of the
+slot, fu and fv its fractions, and cam its camera. All shifts are logical, and
+each intermediate fits in 10 bits except where saturation is shown::
+
+    S1, S2   h0 = (p00*(32 - fu) + p01*fu + 16) >> 5
+             h1 = (p10*(32 - fu) + p11*fu + 16) >> 5
+    S3, S4   r  = (h0*(32 - fv) + h1*fv + 16) >> 5
+    S5, S6   g  = min(1023, (r * gain[cam][ch] + 512) >> 10)
+    S7, S8   o  = (gA*w + gB*(32 - w) + 16) >> 5
+
+The gain is unsigned Q2.10 (12 bits). The blend weight w is the cell's weight
+when blending is enabled for the frame, and 32 otherwise, which makes o equal
+to gA. A cell with enB = 0 already has w = 32.
+
+The reduction (S9) computes each channel of the cell as::
+
+    c = (o0 + o1 + o2 + o3 + 2) >> 2
+
+over the results of the cell's four samples. At 2 and 3 lanes the sum is
+carried across beats. A fill cell is replaced by the value of ``FILL``. R9
+holds ``bev_valid``, ``bev_sof``, ``bev_eol`` and ``bev_data``, and
+``bev_valid`` is asserted for one cycle per completed cell.
+
+6 Lane-marking evidence
+=======================
+
+6.1 Lane filter
+---------------
+
+The lane filter works on the luma L(x) of each BEV row as it leaves R9. It
+delays the evidence branch only. Its response and the sum per evidence column
+are::
+
+    S(x)    = L(x-1) + L(x) + L(x+1) + L(x+2)
+    resp(x) = min(1023, max(0, (2*S(x) - S(x-4) - S(x+4) + 4) >> 3))
+    resp(x) = 0 if any cell from x-5 to x+6 of the row is a fill cell
+    pair(c) = resp(128 + 2c) + resp(129 + 2c)          c = 0 .. 255
+
+The shift is arithmetic (floor). Only x from 128 to 639 is used, which needs
+cells 123 to 645 and so stays inside the row. BEV columns 128 to 639 map to
+evidence column (x - 128) / 2, and BEV rows to evidence row y / 16, so one band
+of 16 BEV rows is one evidence row. The fill-window rule keeps the edge of a
+fill area from being taken as a lane marking.
+
+6.2 Band partial sums
+---------------------
+
+The 256x32 partial-sum macro holds one word per evidence column. Word c
+accumulates pair(c) over the 16 rows of the band (at most 32,736). Each pair
+reads its word in an even cycle slot and writes it in the following odd slot.
+
+In the first row of a band (y mod 16 = 0) the read returns the finished sum
+of the previous band, which goes to the band update of evidence row y/16 - 1,
+and the write stores pair(c) without adding. In band 0 of a frame that read is
+discarded, because the previous frame's last band was applied in its flush.
+
+6.3 Observation and band update
+-------------------------------
+
+The observation of an evidence cell and the update of its value e are::
+
+    obs   = min(255, (sum + 64) >> 7)
+    e_new = min(255, ((e_old * decay + 128) >> 8) + obs)
+
+The decay is the ``DECAY`` register in unsigned Q0.8. The value e_old reads as
+0 when the physical row is not valid or the logical column enters in this frame
+(section 6.4). The new values are written with byte masks, and the row's
+``row_valid`` bit is set. Each updated logical row r leaves on the evidence
+port as 32 words, ``ev_col`` 0 to 31 in order, each with the 8 logical cells
+8·ev_col to 8·ev_col + 7.
+
+6.4 Roll
+--------
+
+Two base offsets, ``base_row`` (0 to 63) and ``base_col`` (0 to 255), map a
+logical cell (r, c) to the physical cell ((r + base_row) mod 64,
+(c + base_col) mod 256). Both are 0 after a core reset. At frame start the ego
+predictor gives the signed integer moves mr and mc, and the offsets become
+base_row + mr (mod 64) and base_col + mc (mod 256). A positive mr moves the
+content towards logical row 0.
+
+The logical rows that enter are 64 - mr to 63 for mr > 0 and 0 to -mr - 1 for
+mr < 0, and all rows enter if mr >= 64 or mr <= -64. The ``row_valid`` bits
+of their physical rows are cleared. The logical columns that enter follow the same rule
+with 256 and mc, and they read as 0 in the updates of that frame.
+
+The 64-bit ``row_valid`` register is cleared by the core reset, so the grid
+starts empty after any core reset.
+
+Physical row pr is held in evidence macro pr / 16. Physical cell p of that row
+is byte p mod 8 of word (pr mod 16)·32 + p / 8.
+
+6.5 Flush
+---------
+
+After the frame's last BEV cell, the flush reads the last band's finished sums
+from the partial-sum macro and updates row FRAME_BANDS - 1. It then updates
+rows FRAME_BANDS to 63 with zero observation. Each frame therefore outputs
+2048 evidence words, rows 0 to 63 in order and columns 0 to 31 in order within
+a row.
+
+7 Ego predictor
+===============
+
+At each frame start, before the roll, the ego predictor takes one step of a
+two-state steady-state Kalman filter per axis. The inputs are ``ODO_SPEED``
+(signed Q8.8, evidence rows per frame), ``ODO_YAW`` (signed Q4.12) and the
+gains K1 and K2 of ``PRED_GAIN`` (unsigned Q0.12, reset 0x800 and 0x200). The
+measurements are::
+
+    z_row = ODO_SPEED
+    z_col = sat16((ODO_SPEED * ODO_YAW + 2048) >>> 12)
+
+Each axis keeps the states s and r and an accumulator acc, all signed 24 bits
+and 0 after a core reset. One step of an axis with measurement z is::
+
+    pred = sat24(s + r)
+    e    = sat24(z - pred)
+    s    = sat24(pred + ((K1*e + 2048) >>> 12))
+    r    = sat24(r + ((K2*e + 2048) >>> 12))
+    p    = sat16(s + r)
+    acc  = acc + p
+    move = acc >>> 8
+    acc  = acc - (move << 8)
+
+Here ``>>>`` is an arithmetic shift (floor), and sat16 and sat24 saturate to
+signed 16 and 24 bits. The move of the row axis is mr and that of the column
+axis is mc, saturated to signed 8 and 9 bits. The accumulator keeps the
+fraction (0 to 255) for the next frame.
+
+8 Gain estimator
+================
+
+The working gains g[c][ch] (camera c 0 to 3, channel ch 0 = Y, 1 = Cb,
+2 = Cr) are unsigned Q2.10 and reset to 1024. The lanes use the current gains,
+which are the working gains copied at frame start, so the gains never change
+while samples are in flight.
+
+The sums are kept per camera pair and per camera. A sample contributes if its
+cell has enB = 1, is not a fill cell and has camA different from camB. With
+lo = min(camA, camB) and hi = max(camA, camB), its pair index p is given
+below.
+
+=======  ===  ===  ===  ===  ===  ===
+(lo,hi)  0,1  0,2  0,3  1,2  1,3  2,3
+p        0    1    2    3    4    5
+=======  ===  ===  ===  ===  ===  ===
+
+S[p][lo][ch] accumulates the R4 value of the slot that holds camera lo, and
+S[p][hi][ch] the R4 value of the other slot. The 36 sums have 32 bits, which
+hold a full frame, and are cleared at frame start.
+
+In blanking the estimator runs ``GAIN_CTRL.ITER`` iterations (0 runs none).
+Each iteration uses the gains from its own start (Jacobi) and computes, for
+each channel ch and camera c::
+
+    num = sum of g[o][ch] * S[p][o][ch]  over the pairs p of c and o
+                                         with S[p][c][ch] > 0 and S[p][o][ch] > 0
+    den = sum of S[p][c][ch]             over the same pairs
+    t   = g[c][ch]                             if den = 0
+        = min(4095, (num + (den >> 1)) / den)  otherwise (integer division)
+    g'[c][ch] = (g[c][ch] + t + 1) >> 1
+
+An iteration converged if ``abs(g' - g) <= GAIN_CTRL.TOL`` for all 12 gains. If
+the last iteration of a blanking converged, the sticky flag blend_en is set.
+It is cleared by the core reset and by any ``GAIN_SEED`` write. A frame blends
+if blend_en was set at its start. With ITER = 0 nothing changes in blanking.
+
+9 Frame sequencing
+==================
+
+The control unit steps through the states below. The state code is readable
+in ``STATUS``.
+
+====  ==========  ==============================================  ======================================
+Code  State       Activity                                        Ends
+====  ==========  ==============================================  ======================================
+0     RESET_HOLD  requests held off, returns dropped              256 cycles after core reset release
+1     IDLE        table and configuration writable                START written
+2     ACTIVE      requests, returns, BEV output, band updates     last BEV cell of the frame
+3     FLUSH       last band and rows beyond a short frame         flush done
+4     BLANK       gain iterations                                 iterations done
+====  ==========  ==============================================  ======================================
+
+A START in IDLE gives a one-cycle frame start. At that edge the current gains
+and blend_en are latched, the ego predictor steps, the roll is applied, the
+gain sums are cleared and the address generator starts. ACTIVE ends with the
+frame's last BEV cell (``bev_valid`` with ``bev_eol`` in row
+16·FRAME_BANDS - 1). When BLANK ends, the state returns to IDLE,
+``FRAME_COUNT`` is incremented and the frame-done event is sent to the fabric
+side.
+
+10 Memories
+===========
+
+The eleven macros are the kit's. Their read access at the slow corner
+(1.08 V, 125 C, from the kit's Liberty, lightest to heaviest load of its
+tables) sets the read timing.
+
+===================  =====  ===================================  ===============  ===============
+Use                  Count  Macro                                Size (um)        Read access (ns)
+===================  =====  ===================================  ===============  ===============
+Evidence grid        4      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34  6.42 to 6.73
+Remap table          3      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34  6.42 to 6.73
+Band partial sums    1      ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  5.13 to 5.44
+In-flight weights    3      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97  5.25 to 5.57
+===================  =====  ===================================  ===============  ===============
+
+A 512x64 read leaves under 0.8 ns of a 7.84 ns cycle, so these macros are read
+at most every second cycle, and the read data is captured two cycles after the
+read edge, in flops at the macro pins. The path from the macro clock through
+its data output to the capture flops has a multicycle exception of 2 for setup
+(1 for hold). The wrapper ``sram_1p_512x64`` carries an assertion that no
+access follows a read in the next cycle, which the testbench runs check.
+
+The 256x32 macros are read in one cycle. The read data is valid after the edge
+that reads and is captured at the next edge in flops at the pins. The
+two-port macro writes on port A and reads on port B, both on core_clk.
+
+In the wrappers the BIST inputs are tied low, ``A_DLY`` and ``B_DLY`` are
+tied high, and ``VDDARRAY!`` connects to VDD. The wrapper holds the memory
+enables low while ``scan_en`` is high, so scan shift never writes a macro. The
+flops that drive the address and data pins carry no reset, so a reset during
+an access can only affect the addressed word.
+
+11 Clocks
+=========
+
+The block has two clocks, asynchronous to each other.
+
+============  ==========  ========  ===========================================
+Clock         Period      Pin edge  Domain
+============  ==========  ========  ===========================================
+``core_clk``  7.84 ns     south     everything but the AHB slave
+``hclk``      10.0 ns     north     AHB slave and fabric-side registers
+============  ==========  ========  ===========================================
+
+Both are timed at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at
+the fast corner for hold, with an uncertainty of 0.24 ns for setup and 0.05 ns
+for hold.
+
+Each crossing is a four-phase request and acknowledge with data held stable
+(qualified), or a two-flop synchronizer for a single bit. The crossings are
+listed below.
+
+=================================  ===============  ====================================
+Signals                            Direction        Kind
+=================================  ===============  ====================================
+x_req                              hclk to core     ``sync_2ff``, four-phase request
+x_addr, x_write, x_wdata           hclk to core     held stable while x_req is high
+x_ack                              core to hclk     ``sync_2ff``, four-phase acknowledge
+x_rdata, x_err                     core to hclk     held stable while x_ack is high
+frame_done_toggle                  core to hclk     ``sync_2ff``, edge gives the interrupt
+core_rst_n                         to hclk          ``reset_sync``, fabric side sees core reset
+hresetn                            to core          ``reset_sync``, clears core side of crossing
+=================================  ===============  ====================================
+
+In the constraints each crossing path gets a maximum delay of one core period
+(7.84 ns) without clock latency, and hold is not checked on it. The clocks are
+never declared as a clock group. The bound keeps held data ahead of its
+qualifier, because the second flop of a synchronizer lags the first by one
+period of the receiving clock, which is at least 7.84 ns.
+
+12 Resets
+=========
+
+``core_rst_n`` is asserted asynchronously and released through a
+``reset_sync`` on core_clk, so the core leaves reset at the second core_clk
+edge after ``core_rst_n`` rises. ``hresetn`` is released synchronously to hclk
+by the fabric, as AHB requires. It resets the AHB slave directly and is timed
+as an hclk input (recovery and removal), so the slave accepts a transfer in
+the first cycle after release. Each reset also passes through a
+``reset_sync`` into the other domain, which asserts asynchronously and clears
+that side of the crossing. In test mode (``test_mode`` = 1) the reset
+synchronizers are bypassed.
+
+The effect of each reset alone is given below. The outcome at the ports is
+given in the Hepatica-BEV Interface, section 7.
+
+==============  ======================================================================
+Reset           Effect
+==============  ======================================================================
+core_rst_n      All core registers return to their reset values. ``row_valid`` is
+                cleared and the base offsets are 0, so the evidence grid is empty.
+                The gains return to 1024, blend_en and ``FRAME_COUNT`` to 0, and the
+                state to RESET_HOLD for 256 cycles. The remap table keeps its contents,
+                except a word whose write the reset cut, which is undefined. The fabric
+                side sees the core in reset, ends a pending access with ERROR and
+                keeps ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+hresetn         The fabric side is reset (``IRQ_STATUS`` and ``IRQ_ENABLE`` to 0, no
+                transfer pending). The core side of the crossing returns to idle and
+                the frame-done toggle is cleared. A frame in progress continues.
+==============  ======================================================================
+
+Each reset must be held for at least 16 hclk cycles (160 ns), with both
+clocks running. The length covers the slowest chain of work that must finish
+while a reset is held, counted as if no step overlapped.
+
+======================================================================  =================  ============
+Step while the reset is held                                            Cycles             Time (ns)
+======================================================================  =================  ============
+Crossing synchronizers of both domains lose their stale level           2 hclk + 2 core    35.7
+Four-phase handshake back to idle (pending access ends with ERROR)      2 hclk + 1 core    27.8
+Core pipeline R0 to R9 and request registers loaded with valids low     10 core            78.4
+Sum                                                                                        141.9
+Minimum reset length                                                    16 hclk            160.0
+======================================================================  =================  ============
+
+The data registers of the span from R0 to R9 need not carry a reset, because
+they are loaded in every cycle and are only used where a valid bit, which is
+reset, marks them. The 18 ns left over covers the unknown phase between the
+two clocks.
+
+13 Modes and scan
+=================
+
+The block has two modes, set by the test ports as follows.
+
+=======  =========  ===========  ========================  =======================
+Mode     scan_en    test_mode    Clocks                    Use
+=======  =========  ===========  ========================  =======================
+func     0          0            core_clk 7.84, hclk 10.0  normal operation
+shift    1          1            both 40 ns (25 MHz)       scan shift
+=======  =========  ===========  ========================  =======================
+
+All flops are scan flops. There are 17 chains, 16 on core_clk balanced
+within 10% of each other and 1 on hclk, so no chain crosses clocks. Clock
+gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
+enable on ``scan_en``. Scan flops are swapped in after the floorplan and
+stitched by location after global placement. In the RTL the scan ports are
+present and ``scan_out`` is tied low. No separate capture mode is constrained.
+
+14 Floorplan
+============
+
+The core is a rectangle with a width to height ratio of 1.3 (west to east),
+sized for a utilization of 66% (cell and macro area over core area). At the
+estimates of section 18 the core is about 2580 x 1990 um. All signal pins of
+the macros are on one long edge. Orientations are R0 (pins facing south) or
+MX (pins facing north) only, so that their Metal4 supply pins stay vertical.
+The macros have a placement halo of 20 um.
+
+The regions follow the data flow as below.
+
+=====================  =======================================================================
+Region                 Content
+=====================  =======================================================================
+North row              the three remap macros from the west corner, R0, 40 um apart, with the
+                       address generator below them
+South row              the three weights FIFO macros from the west corner, MX, 40 um apart,
+                       with the lanes above them
+East column            the four evidence macros against the east edge, R0, stacked with a
+                       channel of at least 60 um under each, the partial-sum macro at the
+                       foot. The column's top stays at least 150 um below the north row
+West band              R0 return registers beside their pins, lanes 0 to 3 in horizontal bands
+                       in the pin order of their quads, request registers at the top
+Centre                 reduction, gain estimator, lane filter, evidence control
+North-east corner      AHB slave, fabric-side registers and crossings, in the corner and in
+                       the gap above the east column
+=====================  =======================================================================
+
+The gap of 150 um above the east column exists because the third remap macro
+ends at about x = 2434 um, so 638 um of its pin edge faces the column's top.
+The gap leaves room for its capture flops and nets and for the AHB logic.
+
+Pins are placed by query from the port lists on the edges below.
+
+=====  ========================================================  ====  ============  ==============
+Edge   Ports                                                     Pins  Edge (um)     Per pin (um)
+=====  ========================================================  ====  ============  ==============
+West   fetch engine, requests upper, returns middle and lower    1155  1622          1.40
+       in lane order
+East   compositor and lane fitter, below the evidence column     109   about 460     4.2
+North  AHB, ``hclk``, ``hresetn``, east of the remap row         100   126           1.26
+South  ``core_clk``, ``core_rst_n``, scan ports, east of the     38    372           9.8
+       weights row
+=====  ========================================================  ====  ============  ==============
+
+The usable edge lengths are taken between the macro halos at the estimated
+core size. The west pins use Metal3 (0.42 um pitch), which gives 3.3 tracks a
+pin. The north pins use Metal2 (0.48 um pitch), which gives 2.6 tracks a pin
+and is the tightest edge.
+
+15 Power grid
+=============
+
+The grid is built as follows.
+
+============  ==========  ===========================================================
+Layer         Direction   Use
+============  ==========  ===========================================================
+Metal1        horizontal  followpins of the standard-cell rows
+Metal5        horizontal  straps over each macro, crossing its Metal4 supply pins
+TopMetal1     vertical    straps over the whole core
+TopMetal2     horizontal  straps over the whole core, the block's supply pins
+============  ==========  ===========================================================
+
+The chip's straps land on the block's TopMetal2 straps, and the IR analysis
+feeds the grid at those landing points rather than at every strap. The static
+IR drop must be at most 3% of the supply on each rail (36 mV at the nominal
+1.2 V). This is the block's share. The chip's drop down to the TopMetal2
+straps adds to it and belongs to the chip's own budget. The strap widths and
+pitches are set in the power grid settings from the IR analysis.
+
+16 Clock tree
+=============
+
+The core_clk tree is built from the south pin and the hclk tree from the north
+pin. Leaf clusters have at most 8 sinks, the kit's fanout limit, and the tree
+builder works to a skew bound. The macros sit on the register tree, not on a
+separate macro tree. Clock gates are placed one per lane and stage group, and
+one per unit elsewhere.
+
+The frame gains, the blend enable and the stage valids are copied per lane in
+the RTL, and synthesis keeps the copies. A register of the span from R0 to R9
+that still drives more than 32 sinks after placement is cloned by a flow
+script that reads placed timing, so the result is repeatable.
+
+17 Routing
+==========
+
+Signals and clocks route on Metal1 to Metal5. Metal1 is used for pin access
+and the followpins. TopMetal1 and TopMetal2 carry power only.
+
+18 Sizes and margins
+====================
+
+The main figures are derived below.
+
+========================  ================================================  ==================
+Item                      Derivation                                        Figure
+========================  ================================================  ==================
+Needed throughput         768 x 1024 x 60                                   47.19 M cells/s
+Delivered, 4 lanes        1 cell a cycle at 127.5 MHz                       127.5 M cells/s
+Delivered, 3 and 2 lanes  0.75 and 0.5 cells a cycle                        95.6, 63.75 M cells/s
+Frame, active             786,432 cycles of 7.84 ns                         6.17 ms
+Frame, blanking           16.67 ms - 6.17 ms                                10.5 ms
+Latency                   R0 to R9, 9 cycles of 7.84 ns                     70.6 ns
+Stage balance             25% of 7.84 ns                                    1.96 ns
+Stage margin              7.84 - 0.24 - 5.5, before OCV and skew            2.1 ns
+Macro area                7 x 150,102 + 49,488 + 3 x 96,267 um2             1.389 mm2
+Weights FIFO depth        L at most 256, one beat a cycle                   256 rows
+Remap table reads         one read every second cycle in the 24 cycles of   12 a patch
+                          a patch, against 8 needed for a row's first
+                          patch and 4 for each later one
+Evidence row update       at most 33 words read and written, while the      about 100 cycles
+                          256 sums of a row arrive over 512 cycles          (estimate)
+========================  ================================================  ==================
+
+OCV on the 5.5 ns path and on the clock insertion delay, and the clock skew,
+are expected to take about 0.9 ns of the 2.1 ns stage margin, which leaves
+about 1.2 ns (estimate).
+
+The cell count and the core size are estimates until the first synthesis and
+placement replace them.
+
+=======================  =============================  =========
+Figure                   Estimate                       Measured
+=======================  =============================  =========
+Standard cells, 4 lanes  110,000 (88,000 at 3 lanes,    pending
+                         66,000 at 2 lanes)
+Standard-cell area       2.0 mm2                        pending
+Core area                (2.0 + 1.389) / 0.66 = 5.1     pending
+                         mm2
+Core outline             2580 x 1990 um                 pending
+Utilization              66%                            pending
+=======================  =============================  =========
+
+The core of about 5.1 mm2 stays well inside the die area ceiling of 7 mm2.
+
+The port budgets leave the following time inside the block. The figure is the
+period less the external delay and the setup uncertainty, before OCV and
+clock insertion delay.
+
+=========================================  ========  ==========  ==============================================
+Interface                                  External  Inside      Path inside the block
+=========================================  ========  ==========  ==============================================
+Fetch engine inputs                        3.1 ns    4.50 ns     pins to R0, ``fe_ret_valid`` to the FIFO read
+                                                                 address, ``fe_req_ready`` to the request hold
+                                                                 and the FIFO write enable
+Fetch engine outputs                       3.1 ns    4.50 ns     request registers to pins
+Compositor and lane fitter outputs         3.5 ns    4.10 ns     R9 and evidence output registers to pins
+AHB inputs and outputs                     5.0 ns    4.76 ns     pins to slave registers and back
+All ports in shift mode                    10 ns     29.8 ns     25% of the 40 ns period
+=========================================  ========  ==========  ==============================================
+
+The paths from ``fe_ret_valid`` to the FIFO address pins and from
+``fe_req_ready`` to the FIFO write enable are the tightest input paths,
+because they end at macro pins in the south row.
+
+19 Verification
+===============
+
+The Python reference model in ``model/`` implements this specification and is
+bit-exact to the block at its ports. Its unit tests include the cases of the
+design review. Its case generator writes the test cases into ``tests/cases/``
+(tables, register writes, and the expected BEV cells, evidence words and
+register reads of each frame), and the generated files are committed with it.
+The cases are ``main``, ``gains``, ``evidence`` and ``tblerr``, and ``lanes3``
+and ``lanes2`` for the model and for extra testbench runs at 3 and 2 lanes,
+which stand outside the sign-off bench.
+
+The self-checking testbench is written from this specification. It drives the
+fetch engine port with a model of its own that serves synthetic camera images
+made by the test, with a latency of 1 to 256 and patterns of ``fe_req_ready``.
+Its runs are listed below.
+
+================  ==========  =========================================================================
+Run               Case        Checks
+================  ==========  =========================================================================
+workload          main        sustained frame at L = 24, prints the throughput and latency figures
+lat1              main        L = 1 with ready always high, no bubble from first to last BEV cell
+lat256            main        L = 256 with ready always high, no bubble
+random            main        random ready and random in-order latency from 1 to 256
+gains             gains       five frames, blend_en turns on early and later frames blend
+evidence          evidence    four frames with roll in both directions and a fractional carry
+tblerr_ahb        tblerr      table errors, readback, reset values, ERROR responses
+core_reset        main        core reset in mid-traffic with returns in flight, first access after
+fabric_reset      main        ``hresetn`` in mid-frame, access in the first hclk cycle after release
+both_resets       main        both resets at the minimum length from a random state
+xfer_reset        main        each reset in each hclk cycle of a register read and write, and a core
+                              reset in each hclk cycle of a table write
+================  ==========  =========================================================================
+
+The workload run prints two figures, which the specification's limits check.
+
+=========================  ========================================================  ===========
+Figure                     Definition                                                Limit
+=========================  ========================================================  ===========
+``FIGURE mcells_per_s``    N / ((c_last - c_first) x period) in millions of cells    at least
+                           a second, over the N BEV cells of the window, c being     127.5
+                           the cycle of each cell
+``FIGURE latency_cycles``  core_clk edges from the edge that registers the return    at most 9
+                           beat with a cell's last sample to the edge that launches
+                           the cell
+=========================  ========================================================  ===========
+
+The throughput figure counts N cells over N - 1 periods, so a window of the
+24,576 cells of case ``main`` without a bubble gives 127.56 rather than
+127.55. At the ports, ``bev_valid`` of a cell is high in the tenth cycle after
+the cycle in which ``fe_ret_valid`` of its last beat was high.
+
+Scan shift is simulated through every chain of the stitched netlist, and a
+short four-state simulation checks that no control output is unknown after
+reset.
