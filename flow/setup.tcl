@@ -1,0 +1,64 @@
+# ==============================================================================
+# setup.tcl    Libraries, design and constraints of a stage
+# ==============================================================================
+
+set build $::env(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+if {[file extension $stage_input] eq ".v"} {
+  read_verilog $stage_input
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $stage_input
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+read_sdc constraints/func.sdc
+
+# The layout is built with scan_en free, so the scan enable tree and the shift
+# paths are timed and repaired too. test_mode stays at 0: the raw reset reaches
+# the same reset trees through the bypass that the synchronized one drives.
+unset_case_analysis [get_ports scan_en]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A netlist has no tracks yet, and floorplan.tcl sets the layers after making them.
+if {[file extension $stage_input] ne ".v"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# ------------------------------------------------------------------------------
+# Stage results
+# ------------------------------------------------------------------------------
+
+# Each stage leaves a database for the next one and a DEF for the tools that
+# cannot read it.
+proc save_stage {name} {
+  write_def $::build/$name.def
+  write_db  $::build/$name.odb
+}

@@ -1,0 +1,80 @@
+# ==============================================================================
+# hepatica_bev.toml    Sign-off configuration of the flat block
+# ==============================================================================
+
+include = "signoff/hepatica_bev.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/hepatica_bev/synth.v"
+def   = "build/hepatica_bev/final.def"
+gds   = "build/hepatica_bev/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Evidence grid (4) and remap table (3)
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Band partial sums (1)
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# In-flight weights (3)
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches 17 chains by place; the RTL ties the scan outputs low"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.x_req", "u_control.x_ack", "u_control.frame_done_toggle"]
+reason = "request and acknowledge of the register handshake, and the frame-done toggle, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.x_addr", "u_ahb.x_write", "u_ahb.x_wdata"]
+reason = "held stable with the request; the core loads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.x_rdata", "u_control.x_err"]
+reason = "held stable with the acknowledge; the fabric side reads them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+modes  = ["func"]
+reason = "core_rst_n is released through a reset_sync in each domain, hresetn through one in the core domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses every reset_sync so that the tester drives the resets, and holds them still while shifting"
