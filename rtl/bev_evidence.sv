@@ -560,7 +560,9 @@ module bev_evidence (
 
   always_comb begin
     word_merged = word_data;
-    word_merged[8*c2_byte +: 8] = c2_new;
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      if (c2_byte == 3'(byte_index))
+        word_merged[8*byte_index +: 8] = c2_new;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -613,7 +615,8 @@ module bev_evidence (
       ev_data <= {c2_new, collect};
 
   always_ff @(posedge grid_clk)
-    if (c2_valid && c2_cell[2:0] != 3'd7)
-      collect[8*c2_cell[2:0] +: 8] <= c2_new;
+    for (int byte_index = 0; byte_index < 7; byte_index++)
+      if (c2_valid && c2_cell[2:0] == 3'(byte_index))
+        collect[8*byte_index +: 8] <= c2_new;
 
 endmodule
