@@ -10,6 +10,7 @@ import sys
 
 import numpy as np
 
+import evidence
 import hepatica_model as hm
 import remap
 
@@ -263,17 +264,43 @@ def case_list():
             [],
             [],
         ]),
+        # Base rows 47, 15, 13 and 16 put the observed rows into every grid
+        # macro. Base columns 9 and 3 leave one and three cells in the last
+        # physical word of each row. Base column 6 leaves two cells in the
+        # first word, and frame 3 reads them back as logical columns 3 and 4.
         "evidence": dict(table=main, frames=[
             [(hm.FRAME_BANDS, 2), (hm.DECAY, 0xE0),
-             (hm.ODO_SPEED, speed_word(1.5)), (hm.ODO_YAW, yaw_word(0.75))],
-            [(hm.ODO_SPEED, speed_word(0.75)), (hm.ODO_YAW, yaw_word(-1.5))],
-            [(hm.ODO_SPEED, speed_word(-2.0)), (hm.ODO_YAW, yaw_word(1.0))],
-            [(hm.ODO_SPEED, speed_word(-1.25)), (hm.ODO_YAW, yaw_word(-2.5))],
+             (hm.ODO_SPEED, speed_word(-25.625)), (hm.ODO_YAW, yaw_word(-0.03125))],
+            [(hm.ODO_SPEED, speed_word(-36.5)), (hm.ODO_YAW, yaw_word(-0.375))],
+            [(hm.ODO_SPEED, speed_word(23.6875)), (hm.ODO_YAW, yaw_word(-0.5625))],
+            [(hm.ODO_SPEED, speed_word(4.6875)), (hm.ODO_YAW, yaw_word(-0.25))],
         ]),
         "tblerr": dict(table=table_error_variant(), frames=[
             [(hm.FRAME_BANDS, 1), (hm.FILL, 900 << 20 | 100 << 10 | 800)],
         ]),
     }
+
+
+def grid_macros(model, cells_before, valid_before, result):
+    """Grid macros that take observations, and that give back earlier evidence."""
+    grid = model.grid
+    bands = model.regs[hm.FRAME_BANDS]
+    rows = np.arange(evidence.EV_ROWS)
+    physical = (rows + grid.base_row) % evidence.EV_ROWS
+
+    observed = evidence.observations(result.luma, result.fill, bands).any(axis=1)
+    observed_macros = {int(p) // 16 for p in physical[observed]}
+
+    # old values that the band updates read, after the roll
+    valid = valid_before.copy()
+    valid[physical[evidence.entering(result.moves[0], evidence.EV_ROWS)]] = False
+    columns = (np.arange(evidence.EV_COLS) + grid.base_col) % evidence.EV_COLS
+    staying = ~evidence.entering(result.moves[1], evidence.EV_COLS)
+    read_macros = set()
+    for p in physical:
+        if valid[p] and cells_before[p, columns[staying]].any():
+            read_macros.add(int(p) // 16)
+    return sorted(observed_macros), sorted(read_macros)
 
 
 def write_lines(path, lines):
@@ -298,7 +325,10 @@ def run_case(name, case, out_dir):
             lines += ["%08X" % address, "%08X" % data]
         write_lines(os.path.join(folder, "regs_%d.hex" % frame), lines + ["FFFFFFFF"])
 
+        cells_before = model.grid.cells.copy()
+        valid_before = model.grid.row_valid.copy()
         result = model.run_frame()
+        observed_macros, read_macros = grid_macros(model, cells_before, valid_before, result)
         cells.append(len(result.bev))
         write_lines(os.path.join(folder, "bev_%d.hex" % frame),
                     ["%08X" % int(w) for w in result.bev])
@@ -319,7 +349,8 @@ def run_case(name, case, out_dir):
                              for _, _, data in result.evidence for i in range(8)),
             moves=result.moves, roll=values[hm.ROLL], blend_en=values[hm.STATUS] >> 3 & 1,
             errors=values[hm.ERRORS], gains=model.gains_working[:],
-            fraction=[axis[2] for axis in model.predictor.state]))
+            fraction=[axis[2] for axis in model.predictor.state],
+            observed_macros=observed_macros, read_macros=read_macros))
 
     write_lines(os.path.join(folder, "meta.hex"),
                 ["%08X" % len(cells)] + ["%08X" % c for c in cells])
@@ -330,10 +361,12 @@ def print_summary(name, summary):
     print("case %s" % name)
     for item in summary:
         print("  frame %d  cells %6d  fill %5d  ev words non-zero %4d  move %3d %4d"
-              "  roll %3d %3d  blend_en %d  errors %d"
+              "  roll %3d %3d  blend_en %d  errors %d  macros observed %-7s read %s"
               % (item["frame"], item["cells"], item["fill"], item["nonzero"],
                  item["moves"][0], item["moves"][1], item["roll"] & 63, item["roll"] >> 8,
-                 item["blend_en"], item["errors"]))
+                 item["blend_en"], item["errors"],
+                 ",".join(str(m) for m in item["observed_macros"]) or "-",
+                 ",".join(str(m) for m in item["read_macros"]) or "-"))
         print("           gains " + " ".join("%4d" % g for g in item["gains"]))
 
 
@@ -360,6 +393,15 @@ def case_problems(name, summary):
             problems.append("no fractional carry")
         if summary[-1]["evidence_sum"] <= summary[0]["evidence_sum"]:
             problems.append("evidence does not build up")
+        observed = set().union(*(item["observed_macros"] for item in summary))
+        read = set().union(*(item["read_macros"] for item in summary))
+        if observed != {0, 1, 2, 3}:
+            problems.append("observations miss grid macros %s" % sorted({0, 1, 2, 3} - observed))
+        if read != {0, 1, 2, 3}:
+            problems.append("no evidence read back from grid macros %s"
+                            % sorted({0, 1, 2, 3} - read))
+        if not any(1 <= (item["roll"] >> 8) % 8 <= 3 for item in summary):
+            problems.append("no base column leaves one to three cells in a row's last word")
     return problems
 
 

@@ -603,15 +603,49 @@ class GeneratorTest(unittest.TestCase):
 
     def test_case_problems(self):
         good = [dict(nonzero=5, errors=0, blend_en=1, gains=[1000] + [1024] * 11,
-                     moves=(0, 0), fraction=[0, 0], evidence_sum=10)]
+                     moves=(0, 0), fraction=[0, 0], evidence_sum=10, roll=0,
+                     observed_macros=[0], read_macros=[])]
         self.assertEqual(gen_cases.case_problems("gains", good), [])
         self.assertEqual(len(gen_cases.case_problems("gains", [dict(good[0], blend_en=0)])), 1)
         self.assertEqual(len(gen_cases.case_problems("tblerr", good)), 1)
-        evidence_case = [dict(good[0], moves=(0, 0)), dict(good[0], moves=(1, -1)),
-                         dict(good[0], moves=(-1, 1), fraction=[3, 0], evidence_sum=20)]
+        evidence_case = [dict(good[0], moves=(0, 0), observed_macros=[2, 3]),
+                         dict(good[0], moves=(1, -1), roll=9 << 8, observed_macros=[0, 1],
+                              read_macros=[2, 3]),
+                         dict(good[0], moves=(-1, 1), fraction=[3, 0], evidence_sum=20,
+                              read_macros=[0, 1])]
         self.assertEqual(gen_cases.case_problems("evidence", evidence_case), [])
         evidence_case[2] = dict(evidence_case[2], moves=(0, 1), evidence_sum=5)
         self.assertEqual(len(gen_cases.case_problems("evidence", evidence_case)), 2)
+
+    def test_case_problems_grid_macros(self):
+        frame = dict(nonzero=5, errors=0, blend_en=1, gains=[1024] * 12, fraction=[3, 0],
+                     evidence_sum=10, roll=0, observed_macros=[], read_macros=[])
+        evidence_case = [dict(frame, moves=(0, 0), observed_macros=[0, 1, 2]),
+                         dict(frame, moves=(1, -1), roll=8 << 8, read_macros=[0, 2]),
+                         dict(frame, moves=(-1, 1), roll=12 << 8, evidence_sum=20,
+                              read_macros=[1])]
+        problems = gen_cases.case_problems("evidence", evidence_case)
+        self.assertEqual(len(problems), 3)
+        self.assertIn("observations miss grid macros [3]", problems)
+        self.assertIn("no evidence read back from grid macros [3]", problems)
+        evidence_case[1] = dict(evidence_case[1], roll=10 << 8, observed_macros=[3],
+                                read_macros=[0, 2, 3])
+        self.assertEqual(gen_cases.case_problems("evidence", evidence_case), [])
+
+    def test_grid_macros(self):
+        model = hm.HepaticaModel(gen_cases.table_main())
+        model.write(hm.FRAME_BANDS, 1)
+        model.write(hm.ODO_SPEED, gen_cases.speed_word(-25.625))
+        seen = []
+        for _ in range(2):
+            cells = model.grid.cells.copy()
+            valid = model.grid.row_valid.copy()
+            result = model.run_frame()
+            seen.append(gen_cases.grid_macros(model, cells, valid, result))
+        # moves of -17 and -25 rows: base row 47, then 22, with the row of
+        # frame 0 at logical row 25
+        self.assertEqual(model.grid.base_row, 22)
+        self.assertEqual(seen, [([2], []), ([1], [2])])
 
     def test_deterministic(self):
         case = gen_cases.case_list()["main"]

@@ -41,9 +41,10 @@ module bev_tb_ahb_master (
   logic        list_other  [DEPTH];
   int          list_count;
 
-  int          result_resp [DEPTH];
-  logic [31:0] result_rdata[DEPTH];
-  int          result_waits[DEPTH];
+  int          result_resp         [DEPTH];
+  logic [31:0] result_rdata        [DEPTH];
+  int          result_waits        [DEPTH];
+  realtime     result_address_time [DEPTH];
 
   int          errors;
   longint      completed;
@@ -71,9 +72,10 @@ module bev_tb_ahb_master (
     list_burst[list_count] = burst;
     list_prot[list_count]  = prot;
     list_other[list_count] = other;
-    result_resp[list_count]  = RESP_ABORTED;
-    result_rdata[list_count] = '0;
-    result_waits[list_count] = 0;
+    result_resp[list_count]         = RESP_ABORTED;
+    result_rdata[list_count]        = '0;
+    result_waits[list_count]        = 0;
+    result_address_time[list_count] = 0.0;
     list_count++;
   endtask
 
@@ -152,6 +154,9 @@ module bev_tb_ahb_master (
                      list_addr[data_index]);
           end
         end
+        // This edge samples the address phase of the next transfer.
+        if (address_index >= 0)
+          result_address_time[address_index] = $realtime;
         data_index = address_index;
         if (data_index >= 0)
           hwdata <= #(DRIVE_DELAY) list_wdata[data_index];

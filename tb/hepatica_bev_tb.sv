@@ -78,10 +78,12 @@ module hepatica_bev_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  localparam realtime HCLK_PERIOD = 10.0;
+
   initial begin
     #0.001;
     #(hclk_offset_ns);
-    forever #5.0 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   // ---------------------------------------------------------------------------
@@ -402,47 +404,88 @@ module hepatica_bev_tb;
 
   realtime core_release_time;
 
+  // First hclk edge after the last rise of core_rst_n
+  realtime release_edge_time;
+  bit      release_edge_seen;
+
+  always @(negedge core_rst_n)
+    release_edge_seen = 1'b0;
+
+  always @(posedge hclk)
+    if (core_rst_n === 1'b1 && !release_edge_seen) begin
+      release_edge_time = $realtime;
+      release_edge_seen = 1'b1;
+    end
+
+  // Number of the hclk edge at sample_time, counting the first edge after the
+  // rise of core_rst_n as 1; 0 while the reset is still low.
+  function automatic int release_edge(input realtime sample_time);
+    if (!release_edge_seen || sample_time < release_edge_time - 0.001)
+      return 0;
+    return 1 + int'((sample_time - release_edge_time) / HCLK_PERIOD);
+  endfunction
+
+  // Judges a STATUS read made after a core reset from the hclk edge that
+  // sampled its address phase. At the first and second edge after the rise
+  // it must get ERROR with no wait state before it, at the third it may get
+  // either, and from the fourth on it must cross to the core and get OKAY.
+  task automatic status_after_core_reset(input int resp, input int waits,
+                                         input realtime sample_time, output bit ok);
+    int edge_number;
+    edge_number = release_edge(sample_time);
+    ok          = 1'b0;
+    if (resp == RESP_ERROR && waits != 1)
+      fail($sformatf("STATUS read at hclk edge %0d after core reset release got ERROR after %0d wait states",
+                     edge_number, waits - 1));
+    else if (edge_number <= 2 && resp != RESP_ERROR)
+      fail($sformatf("STATUS read at hclk edge %0d after core reset release got %s, expected ERROR",
+                     edge_number, resp_name(resp)));
+    else if (edge_number >= 4 && resp != RESP_OKAY)
+      fail($sformatf("STATUS read at hclk edge %0d after core reset release got %s, expected OKAY",
+                     edge_number, resp_name(resp)));
+    else
+      ok = 1'b1;
+  endtask
+
   // Polls STATUS after a core reset until the engine is idle. The hold-off must
-  // be seen and must last 256 cycles. ERROR is accepted only while the
-  // fabric side may still see the core in reset.
+  // be seen and must last 256 cycles.
   task automatic wait_holdoff_end();
     int          resp;
     logic [31:0] data;
     bit          saw_hold;
+    bit          ok;
     int          polls;
-    realtime     grace_ns;
 
-    grace_ns = 100.0 + 4.0 * period_ns;
     saw_hold = 1'b0;
     polls    = 0;
     forever begin
       bus_read(ADDR_STATUS, data, resp);
       polls++;
-      if (resp == RESP_ERROR) begin
-        if ($realtime > core_release_time + grace_ns) begin
-          fail($sformatf("STATUS read ERROR %0.1f ns after core reset release",
-                         $realtime - core_release_time));
-          return;
-        end
-      end else if (resp != RESP_OKAY) begin
+      status_after_core_reset(resp, u_ahb.result_waits[0], u_ahb.result_address_time[0], ok);
+      if (!ok)
+        return;
+      if (resp != RESP_OKAY && resp != RESP_ERROR) begin
         fail($sformatf("STATUS read %s while waiting for the hold-off", resp_name(resp)));
         return;
-      end else if (data[2:0] == 3'(STATE_HOLD)) begin
-        saw_hold = 1'b1;
-        if (data !== 32'd0)
-          fail($sformatf("STATUS %08h during hold-off, expected 00000000", data));
-      end else if (data[2:0] == 3'(STATE_IDLE)) begin
-        if (data !== 32'd1)
-          fail($sformatf("STATUS %08h after core reset, expected 00000001", data));
-        if ($realtime < core_release_time + HOLDOFF_CYCLES * period_ns)
-          fail($sformatf("engine idle %0.1f ns after core reset release, before the hold-off ended",
-                         $realtime - core_release_time));
-        if (!saw_hold)
-          fail("hold-off state never seen after core reset");
-        return;
-      end else begin
-        fail($sformatf("STATUS %08h after core reset", data));
-        return;
+      end
+      if (resp == RESP_OKAY) begin
+        if (data[2:0] == 3'(STATE_HOLD)) begin
+          saw_hold = 1'b1;
+          if (data !== 32'd0)
+            fail($sformatf("STATUS %08h during hold-off, expected 00000000", data));
+        end else if (data[2:0] == 3'(STATE_IDLE)) begin
+          if (data !== 32'd1)
+            fail($sformatf("STATUS %08h after core reset, expected 00000001", data));
+          if ($realtime < core_release_time + HOLDOFF_CYCLES * period_ns)
+            fail($sformatf("engine idle %0.1f ns after core reset release, before the hold-off ended",
+                           $realtime - core_release_time));
+          if (!saw_hold)
+            fail("hold-off state never seen after core reset");
+          return;
+        end else begin
+          fail($sformatf("STATUS %08h after core reset", data));
+          return;
+        end
       end
       if (polls > 1000) begin
         fail("engine not idle 1000 polls after core reset");
@@ -768,15 +811,20 @@ module hepatica_bev_tb;
   // Reset runs
   // ---------------------------------------------------------------------------
 
-  // First access after a core reset: ERROR while the fabric side still sees
-  // the reset, else the hold-off state.
-  task automatic first_access_after_core_reset(input int resp, input logic [31:0] data);
-    if (resp == RESP_ERROR)
-      $display("[%0.1f ns] first access after core reset: ERROR", $realtime);
-    else if (resp == RESP_OKAY && data === 32'd0)
-      $display("[%0.1f ns] first access after core reset: OKAY, hold-off", $realtime);
-    else
-      fail($sformatf("first STATUS read after core reset got %s %08h", resp_name(resp), data));
+  // First access after a core reset, sampled at the first hclk edge after the
+  // release, where the fabric side still sees the core in reset.
+  task automatic first_access_after_core_reset(input int resp);
+    int edge_number;
+    bit ok;
+    edge_number = release_edge(u_ahb.result_address_time[0]);
+    if (edge_number != 1) begin
+      fail($sformatf("first STATUS read sampled at hclk edge %0d after core reset release, expected 1",
+                     edge_number));
+    end else begin
+      status_after_core_reset(resp, u_ahb.result_waits[0], u_ahb.result_address_time[0], ok);
+      if (ok)
+        $display("[%0.1f ns] first access after core reset: %s", $realtime, resp_name(resp));
+    end
   endtask
 
   task automatic test_core_reset();
@@ -845,7 +893,7 @@ module hepatica_bev_tb;
     bus_read(ADDR_STATUS, data, resp, 1'b1);
     if (core_release_time - assert_time < 160.0 - 0.001)
       fail($sformatf("core reset held %0.3f ns", core_release_time - assert_time));
-    first_access_after_core_reset(resp, data);
+    first_access_after_core_reset(resp);
 
     write_check(ADDR_CONTROL, 32'd1, RESP_ERROR);
     write_check(ADDR_FRAME_BANDS, 32'd2, RESP_ERROR);
@@ -1033,7 +1081,7 @@ module hepatica_bev_tb;
     if (!traffic_done)
       fail("register traffic did not stop at the resets");
     bus_read(ADDR_STATUS, data, resp, 1'b1);
-    first_access_after_core_reset(resp, data);
+    first_access_after_core_reset(resp);
 
     read_check(ADDR_IRQ_ENABLE, 32'd0);
     read_check(ADDR_IRQ_STATUS, 32'd0);
