@@ -5,7 +5,7 @@
 EQUIV_EXE ?= eqcheck
 SIM_EXE   ?= poppy
 
-.PHONY: eqcheck scan-sim xprop-sim
+.PHONY: equiv scan-sim xprop-sim
 
 empty :=
 space := $(empty) $(empty)
@@ -19,7 +19,7 @@ comma := ,
 # symbolic link. It therefore runs in the real build folder, with its inputs
 # and the synthesis stages one folder below, so EQUIV_DIR must be a folder of
 # the build folder itself.
-EQUIV_DIR     ?= $(BUILD)/eqcheck
+EQUIV_DIR     ?= $(BUILD)/equiv
 EQUIV_THREADS ?= 4
 
 # A passing proof takes a small part of this. A faulty netlist can take most
@@ -27,7 +27,7 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 600
 EQUIV_LIBERTY  = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIB_FILES),'$(lib)')))
 
-eqcheck: $(CHECK_NETLIST) tools/eqcheck_job.yaml tests/netlist/remove_ports.py
+equiv: $(CHECK_NETLIST) tools/eqcheck_job.yaml tests/netlist/remove_ports.py
 	@test -d $(SYNTH_STAGES) || { echo "missing $(SYNTH_STAGES): synthesis has not run"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
