@@ -8,7 +8,8 @@ include tools/tools.mk
 export BUILD_DIR = build/$(DESIGN_NAME)
 BUILD = $(BUILD_DIR)
 
-.PHONY: all synth floorplan place check-floorplan test-check stages early picture cases FORCE
+.PHONY: all synth floorplan place clone cts route final gds check-floorplan test-check stages \
+        stages-routed fanout check-route test-check-route early picture signoff cases FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -97,6 +98,75 @@ $(BUILD)/3_3_detailed.odb: $(BUILD)/3_3_detailed.stamp
 place: $(BUILD)/3_3_detailed.odb
 
 # ------------------------------------------------------------------------------
+# Cloning and clock trees
+# ------------------------------------------------------------------------------
+
+ROUTE_COMMON = $(FLOW_COMMON) $(RCX_RULES)
+
+$(BUILD)/3_4_cloned.stamp: $(BUILD)/3_3_detailed.odb FORCE
+	$(call stamp,$(BUILD)/3_3_detailed.odb $(FLOW_COMMON) flow/clone.tcl flow/span.tcl,SPAN_REGISTERS SPAN_MAX_SINKS CLONE_SINKS REPEATER_CELLS \
+	  INVERTER_CELLS CLONE_INVERTER PNR_EXE)
+
+$(BUILD)/3_4_cloned.odb: $(BUILD)/3_4_cloned.stamp
+	$(PNR_RUN) flow/clone.tcl > $(BUILD)/3_4_cloned.log 2>&1
+
+clone: $(BUILD)/3_4_cloned.odb
+
+REPAIR_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
+                  REPAIR_MAX_SLEW STAGE_REGISTERS STAGE_DELAY_AIM RESET_SYNC_FLOPS RESET_TREE_AIM
+CTS_SETTINGS    = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ROOT_BUFFER $(REPAIR_SETTINGS) PNR_EXE
+
+$(BUILD)/4_cts.stamp: $(BUILD)/3_4_cloned.odb FORCE
+	$(call stamp,$(BUILD)/3_4_cloned.odb $(FLOW_COMMON) flow/cts.tcl flow/repair_aims.tcl,$(CTS_SETTINGS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	CTS_INPUT=3_4_cloned $(PNR_RUN) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1
+
+cts: $(BUILD)/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN $(REPAIR_SETTINGS) \
+               MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE
+
+$(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/repair_aims.tcl,$(GRT_SETTINGS))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
+	$(PNR_RUN) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1
+
+$(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.odb $(ROUTE_COMMON) flow/detail_route.tcl $(POST_ROUTE_HOOK),MIN_ROUTING_LAYER \
+	  MAX_ROUTING_LAYER ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_MAX_CAP POST_ROUTE_HOOK PNR_EXE)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
+	$(PNR_RUN) flow/detail_route.tcl > $(BUILD)/5_2_route.log 2>&1
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/final.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb $(ROUTE_COMMON) flow/finish.tcl,FILL_CELLS PNR_EXE)
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(PNR_RUN) flow/finish.tcl > $(BUILD)/final.log 2>&1
+
+final: $(BUILD)/final.odb
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+GDS_INPUTS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(GDS_INPUTS)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(BUILD)/gds.log 2>&1
+
+gds: $(BUILD)/final.gds
+
+# ------------------------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------------------------
 
@@ -112,13 +182,77 @@ stages: $(BUILD)/3_3_detailed.odb
 	BALANCE_STAGE=3_3_detailed BALANCE_PARASITICS=placement $(PNR_RUN) flow/stage_balance.tcl > $(BUILD)/stage_balance.log 2>&1; status=$$?; \
 	  sed -n '/^Stage/,$$p' $(BUILD)/stage_balance.log; exit $$status
 
+ROUTED_DEF = $(BUILD)/final.def
+
+stages-routed: $(BUILD)/final.odb
+	BALANCE_STAGE=final BALANCE_PARASITICS=extracted $(PNR_RUN) flow/stage_balance.tcl \
+	  > $(BUILD)/stage_balance_routed.log 2>&1; status=$$?; \
+	  sed -n '/^Stage/,$$p' $(BUILD)/stage_balance_routed.log; exit $$status
+
+fanout: $(BUILD)/final.odb
+	FANOUT_STAGE=final $(PNR_RUN) flow/fanout.tcl > $(BUILD)/fanout.log 2>&1; status=$$?; \
+	  sed -n '/^Register/,$$p' $(BUILD)/fanout.log; exit $$status
+
+check-route: $(BUILD)/final.odb
+	CHECK_INPUT=$(BUILD)/final.odb CHECK_REPORTS=$(BUILD)/reports $(PNR_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1; status=$$?; \
+	  sed -n '/^Check/,$$p' $(BUILD)/check_route.log; exit $$status
+
+# The route checks on a damaged copy, and the fanout report against a limit
+# of 16 sinks, which the routed block exceeds, must both fail.
+test-check-route: $(BUILD)/final.odb
+	$(PNR_RUN) tests/route_damage.tcl > $(BUILD)/route_damage.log 2>&1
+	CHECK_ROUTE_RUN="$(PNR_RUN) flow/check_route.tcl" python3 tests/check_route_test.py
+	FANOUT_STAGE=final SPAN_MAX_SINKS=16 $(PNR_RUN) flow/fanout.tcl > $(BUILD)/check_test/fanout_tight.log 2>&1; \
+	  status=$$?; grep -q "^Fanout: FAIL" $(BUILD)/check_test/fanout_tight.log && [ $$status -ne 0 ] && \
+	  echo "fanout test: pass (a limit of 16 sinks fails)"
+
 early: $(BUILD)/3_3_detailed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out build/signoff/$(DESIGN_NAME).early
 
-picture: runs/$(DESIGN_NAME)_placed.png
+picture: runs/$(DESIGN_NAME)_placed.png runs/$(DESIGN_NAME)_routed.png
 
 runs/$(DESIGN_NAME)_placed.png: $(BUILD)/3_3_detailed.odb flow/picture.tcl
 	PICTURE_DEF=$(abspath $(PLACED_DEF)) PICTURE_FILE=$(abspath $@) $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+runs/$(DESIGN_NAME)_routed.png: $(BUILD)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(abspath $(ROUTED_DEF)) PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+	  $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# From a clean checkout: every stage to GDS, the whole sign-off command, then
+# the project's own checks of the routed block. The checks run even when
+# sign-off fails, and the target fails if either does.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	status=0; \
+	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
+	  exit $$status
+
+# ------------------------------------------------------------------------------
+# Netlist checks
+# ------------------------------------------------------------------------------
+
+# The equivalence check and the netlist simulations take the netlist of the
+# last layout stage, written from its database. NETLIST_STAGE names that
+# stage, and CHECK_NETLIST can point at any other netlist file instead.
+NETLIST_STAGE ?= 3_3_detailed
+CHECK_NETLIST ?= $(BUILD)/$(NETLIST_STAGE).v
+
+.PHONY: netlist
+
+$(BUILD)/$(NETLIST_STAGE).v: $(BUILD)/$(NETLIST_STAGE).odb flow/write_netlist.tcl
+	NETLIST_STAGE=$(NETLIST_STAGE) $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/$(NETLIST_STAGE)_netlist.log 2>&1
+
+netlist: $(CHECK_NETLIST)
+
+include tools/netlist_checks.mk
 
 # ------------------------------------------------------------------------------
 # Test cases
@@ -126,3 +260,27 @@ runs/$(DESIGN_NAME)_placed.png: $(BUILD)/3_3_detailed.odb flow/picture.tcl
 
 cases:
 	python3 model/gen_cases.py
+
+# ------------------------------------------------------------------------------
+# Landing check
+# ------------------------------------------------------------------------------
+
+# The test command of the repository. The function checks of the sign-off
+# command come first because they need only the sources. The flow then runs at
+# full size through detailed routing, and every check of the routed block, the
+# equivalence proof and the netlist simulations take its last netlist.
+CI_JOBS ?= 8
+
+.PHONY: test ci
+
+test:
+	python3 -m unittest discover -s model
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).function
+
+ci: test
+	$(MAKE) final
+	$(MAKE) check-floorplan test-check
+	$(MAKE) check-route test-check-route stages-routed fanout
+	$(MAKE) NETLIST_STAGE=final equiv scan-sim xprop-sim
+	$(MAKE) early

@@ -111,3 +111,96 @@ export SCAN_ROW_BIN      = 15
 
 export PLACE_DENSITY     = 0.72
 export GPL_TIMING_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Cloning
+# ------------------------------------------------------------------------------
+
+# Registers of the R0 to R9 span: the head register and return valid of the
+# weights FIFO, every lane register and the reduction with its output
+# register. Each must drive at most SPAN_MAX_SINKS sinks, counted through
+# repeaters, and cloning cuts groups of CLONE_SINKS to leave room for the
+# loads that later repair moves. Sinks behind inverters keep their polarity
+# through one CLONE_INVERTER at each copy.
+export SPAN_REGISTERS = u_weights.head* u_weights.r0_valid* lane* u_reduce.*
+export SPAN_MAX_SINKS = 32
+export CLONE_SINKS    = 24
+export REPEATER_CELLS = sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*
+export INVERTER_CELLS = sg13g2_inv_*
+export CLONE_INVERTER = sg13g2_inv_2
+
+# ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+# Leaves stop at the kit's fanout limit of 8, which holds for clocks too. The
+# skew bound leaves the port registers well inside sign-off's window of 300 ps
+# around the mean arrival.
+export CTS_CLUSTER_SIZE   = 8
+export CTS_MAX_SKEW       = 0.15
+export CTS_ROOT_BUFFER    = sg13g2_buf_8
+
+# Repair margins after the tree. Hold into the SRAMs lost 0.11 ns between
+# global routes and sign-off's extraction at the minimum RC, so their pins
+# keep MACRO_HOLD_MARGIN on top of the general margin. Slew and load keep a
+# share of their limits for the routed wires, and repair works to a slew
+# limit of its own, well inside the library's 2.5 ns.
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN  = 0.1
+export MACRO_HOLD_MARGIN  = 0.15
+export SLEW_MARGIN        = 15
+export CAP_MARGIN         = 15
+export REPAIR_MAX_SLEW    = 1.2
+
+# Stage registers R1 to R9 of the span and the stage delay that repair aims
+# at for them, which keeps the spread of stage delays under the 1.96 ns that
+# the specification allows (section 5.1, Stages).
+export STAGE_REGISTERS = lane*.u_lane.row_cut* lane*.u_lane.row_value* lane*.u_lane.column_cut* \
+                         lane*.u_lane.bilinear* lane*.u_lane.gain_pick* lane*.u_lane.product_cut* \
+                         lane*.u_lane.gained* lane*.u_lane.blend_cut* lane*.u_lane.r8_sample* \
+                         u_reduce.bev_data* u_reduce.partial*
+export STAGE_DELAY_AIM = 5.2
+
+# Reset synchronizer flops and the bound on the reset trees behind them while
+# repair runs. The raw reset of scan shift needs about 2.7 ns from its pin to
+# the bypass, and its bound is 7.84 ns less 0.3 ns of recovery time.
+export RESET_SYNC_FLOPS = u_core_reset_sync.sync_stage2_reg* u_fabric_reset_sync.sync_stage2_reg* \
+                          u_core_reset_fabric_sync.sync_stage2_reg*
+export RESET_TREE_AIM   = 4.6
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks held back in global routing. Metal2 loses most
+# to pin access and the Metal1 rails' vias.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Margins of the repair on routed wires, against sign-off's extraction at the
+# maximum RC for setup and load, and at the minimum RC for hold. The load
+# limit is the library's 300 fF less 12%.
+export ROUTED_SETUP_MARGIN = 0.8
+export ROUTED_HOLD_MARGIN  = 0.05
+export ROUTED_MAX_CAP      = 0.265
+
+export ANTENNA_CELL   = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES  = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# The routed picture is drawn narrower, so that its file stays under 300 KB.
+export ROUTED_PICTURE_WIDTH = 540
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The kit's drawn cells and SRAMs replace the LEF abstracts in the stream.
+export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS  = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export MACRO_GDS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)

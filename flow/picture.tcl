@@ -10,5 +10,6 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only: the supply straps would hide the placement.
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_FILE)

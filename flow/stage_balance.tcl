@@ -2,11 +2,23 @@
 # stage_balance.tcl    Worst path of each stage of the R0 to R9 span
 # ==============================================================================
 
+# Stages timed on global routes or extracted wires have their clock tree.
+if {$::env(BALANCE_PARASITICS) ne "placement"} {
+  set ::clock_tree_built 1
+}
 set stage_input $::env(BUILD_DIR)/$::env(BALANCE_STAGE).odb
 source flow/setup.tcl
 
-# Placed wires by default; a routed stage passes global_routing.
-estimate_parasitics -$::env(BALANCE_PARASITICS)
+# Placed wires by default, global routes or extracted wires for later stages
+if {$::env(BALANCE_PARASITICS) eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/stage_balance.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/stage_balance.spef
+  }
+} else {
+  estimate_parasitics -$::env(BALANCE_PARASITICS)
+}
 
 # ------------------------------------------------------------------------------
 # Stage registers

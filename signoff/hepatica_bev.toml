@@ -68,6 +68,13 @@ from   = ["u_control.x_rdata", "u_control.x_err"]
 reason = "held stable with the acknowledge; the fabric side reads them only after the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb.*"]
+modes  = ["func"]
+reason = "the fabric releases hresetn synchronously to hclk, as AHB-Lite requires, so it resets the slave directly and its release is timed as an hclk input (recovery and removal); a synchronizer would lose the first transfer after reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "hresetn"]
 modes  = ["func"]
@@ -78,3 +85,13 @@ scheme = "other"
 from   = ["core_rst_n", "hresetn"]
 modes  = ["shift"]
 reason = "test_mode bypasses every reset_sync so that the tester drives the resets, and holds them still while shifting"
+
+# ------------------------------------------------------------------------------
+# Allowed structures
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
+reason = "the slave serves 32-bit transfers only, so the byte lanes of the address are not decoded; burst type and protection carry nothing that it uses, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which a zero-wait slave answers alike (AHB-Lite allows a slave to ignore them)"
+
