@@ -267,8 +267,12 @@ cases:
 
 # The test command of the repository. The function checks of the sign-off
 # command come first because they need only the sources. The flow then runs at
-# full size through detailed routing, and every check of the routed block, the
-# equivalence proof and the netlist simulations take its last netlist.
+# full size through detailed routing, and every check of the routed block and
+# the netlist simulations take its last netlist. The equivalence proof of the
+# project's own job takes the placed netlist, the last one without register
+# copies: with the copies made by cloning it ends without an answer. The
+# routed netlist is then proved against the synthesized netlist and the RTL
+# by the sign-off command's equivalence checks.
 CI_JOBS ?= 8
 
 .PHONY: test ci
@@ -282,5 +286,8 @@ ci: test
 	$(MAKE) final
 	$(MAKE) check-floorplan test-check
 	$(MAKE) check-route test-check-route stages-routed fanout
-	$(MAKE) NETLIST_STAGE=final equiv scan-sim xprop-sim
+	$(MAKE) NETLIST_STAGE=final scan-sim xprop-sim
+	$(MAKE) NETLIST_STAGE=3_3_detailed equiv
+	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl \
+	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).equiv
 	$(MAKE) early
