@@ -16,8 +16,8 @@ Placement was that of run flow-1, unchanged.
 1. Copies of the head register
 ==============================
 
-The first build with these aims routed with only 0.132 ns of setup slack at
-the slow corner. The worst path ran from a weights SRAM into a copy of the
+The first build with these aims (route-2a in the table of runs) routed with
+only 0.132 ns of setup slack at the slow corner. The worst path ran from a weights SRAM into a copy of the
 head register::
 
    Startpoint: u_weights.g_macro[1].u_sram.u_macro

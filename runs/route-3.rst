@@ -68,7 +68,7 @@ Setup TNS, slow (ns)            0.000      0.000      0.000      0.000      0.00
 Hold WNS, fast (ns)             -0.638     n/a        0.100      -0.015     0.108
 Cells (without fill)            108,814    109,418    114,241    115,253    115,374
 Cell area (um2)                 1,772,857  1,796,310  1,876,322  1,889,839  1,890,790
-Utilization                     69%        69%        71%        71%        71%
+Utilization over the core       77.5%      78.1%      80.0%      80.4%      80.4%
 ==============================  =========  =========  =========  =========  =========
 
 The hold figure of the placed database is on ideal clocks. Global routing
@@ -95,7 +95,47 @@ Fanout of the span registers     widest 28 sinks, 327 copies
 3. Sign-off run 3
 =================
 
-SIGNOFF_VERDICT_PLACEHOLDER
+The whole sign-off run took 57 minutes with 8 cores, 35 of them in the DRC
+decks. Its verdict was::
+
+   SIGNOFF FAIL hepatica_bev (not signed off): 26 passed; failed: structure, slack, electrical, record
+
+The 26 checks that passed include gatesim, equiv and rtl (the clones are
+paired with their originals), lvs, drc (no marker in any deck, the extra rules
+included), routing, antenna, grid, power, ir, clocks and crossings. The four
+that failed are listed in the following table.
+
+===========  ==========================================================  =====================
+Check        Item                                                        Cause
+===========  ==========================================================  =====================
+slack        setup/func/slow: -0.101 ns, 2 of 30,641 endpoints,          long wires in the
+             ``u_evidence.write_pending`` to ``g_grid[0]`` A_ADDR[2]     evidence column
+electrical   capacitance/func and /shift, slow: 4 pins, worst            same
+             ``rebuffer8253/Y`` 309.3 fF against 300 fF
+structure    unread_input: ``htrans[0]`` not under [[allow]]              configuration
+record       runs/signoff.csv has no row (run once with --record)        configuration
+===========  ==========================================================  =====================
+
+Sign-off's figures of this run are given in the following table.
+
+=============================  ================
+Figure                         Value
+=============================  ================
+Setup slack, slow, func        -0.101 ns
+Hold slack, fast               0.101 ns
+Clock latency, skew            2.26 ns, 0.42 ns
+Port skew                      0.25 ns
+Power                          97.1 mW
+Static IR drop                 0.11% (1.4 mV)
+Wire length                    5.92 m, 854,451 vias
+Router violations              0
+Placed cells                   115,374
+Utilization (sign-off)         80.4%
+Throughput, latency (bench)    127.56 M cells/s, 9 cycles
+=============================  ================
+
+Density rules were not checked (the configuration does not ask for them).
+The setup miss is taken up in run route-4.
 
 4. Tried and not kept
 =====================

@@ -30,7 +30,7 @@ Figure                                 route-3        route-4
 Setup WNS, slow, flow                  0.514 ns       0.832 ns
 Hold WNS, fast, flow                   0.108 ns       0.108 ns
 Setup WNS, slow, sign-off              -0.101 ns      0.332 ns
-Hold WNS, sign-off                     (passed)       0.100 ns
+Hold WNS, sign-off                     0.101 ns       0.100 ns
 Capacitance misses, sign-off           4 pins         4 pins
 Stage spread, routed                   0.947 ns       0.948 ns
 Cells without fill                     115,374        115,381

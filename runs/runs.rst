@@ -9,21 +9,22 @@ Layout runs
 
 Each run that decided something is listed below, with the stage that it
 reached. Slacks are those of the flow's own timing on extracted routes (setup
-at the slow corner, hold at the fast one), unless the column says sign-off.
+at the slow corner, hold at the fast one). Sign-off's own slacks are in the
+records.
 Overflow counts the global-route tracks over the real capacity of the layers.
 The DRC count is that of the router's checker on the final database. Area is
 cell and macro area, and the utilization is taken over the core of
-4.08 mm2.
+4.08 mm2, as sign-off counts it.
 
 =========  ==================================  ========  ======  ========  ========  =====  ==================
 Run        Stage reached                       WNS (ns)  TNS     Hold      Overflow  DRC    Area (um2)
 =========  ==================================  ========  ======  ========  ========  =====  ==================
-route-1    GDS, sign-off stopped during DRC    0.540     0.000   0.012     0         0      3,247,439 (70%)
-route-2a   GDS (copies at their sinks)         0.132     0.000   0.094     0         0      3,267,312 (71%)
-route-2    GDS, sign-off stopped during DRC    0.566     0.000   0.090     0         0      3,265,369 (71%)
-route-3    GDS, whole sign-off run             0.514     0.000   0.108     0         0      3,279,795 (71%)
-route-4    GDS, sign-off slack and electrical  0.832     0.000   0.108     0         0      3,279,966 (71%)
+route-1    GDS, sign-off stopped during DRC    0.540     0.000   0.012     0         0      3,247,439 (79.6%)
+route-2a   GDS (copies at their sinks)         0.132     0.000   0.094     0         0      3,267,312 (80.1%)
+route-2    GDS, sign-off stopped during DRC    0.566     0.000   0.090     0         0      3,265,369 (80.1%)
+route-3    GDS, whole sign-off run             0.514     0.000   0.108     0         0      3,279,795 (80.4%)
+route-4    GDS, sign-off slack and electrical  0.832     0.000   0.108     0         0      3,279,966 (80.4%)
 =========  ==================================  ========  ======  ========  ========  =====  ==================
 
 Trials in a scratch folder between these runs are not listed, except where a
-record names them. Sign-off's own figures are in the records.
+record names them.
