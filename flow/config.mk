@@ -176,12 +176,12 @@ export RESET_TREE_AIM   = 4.6
 # to pin access and the Metal1 rails' vias.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
-# Margins of the repair on routed wires, against sign-off's extraction at the
-# maximum RC for setup and load, and at the minimum RC for hold. The load
-# limit is the library's 300 fF less 12%.
+# Margins of the repair on routed wires. Sign-off extracts setup at the
+# maximum RC, and read a wire-heavy path into an evidence SRAM 0.72 ns later
+# than the flow's nominal extraction, so setup keeps 0.8 ns in hand. Hold is
+# read at the minimum RC.
 export ROUTED_SETUP_MARGIN = 0.8
 export ROUTED_HOLD_MARGIN  = 0.05
-export ROUTED_MAX_CAP      = 0.265
 
 export ANTENNA_CELL   = sg13g2_antennanp
 export ANTENNA_MARGIN = 30

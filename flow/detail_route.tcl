@@ -15,12 +15,8 @@ detailed_route \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -verbose 1
 
-# Sign-off extracts at the maximum RC, with 12% more capacitance than the
-# rules that the flow reads, and long wires in the evidence column read up
-# to 0.7 ns later there. Repair on the routed wires therefore works to a
-# load limit and a setup margin of its own. It is the layout tool's own step,
-# so it stands in a hook of the tool layer.
-set_max_capacitance $::env(ROUTED_MAX_CAP) [current_design]
+# Repair on the routed wires is the layout tool's own step, so it stands in a
+# hook of the tool layer.
 if {[info exists ::env(POST_ROUTE_HOOK)] && $::env(POST_ROUTE_HOOK) ne ""} {
   source $::env(POST_ROUTE_HOOK)
 }
