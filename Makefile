@@ -139,7 +139,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
 
 $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb $(ROUTE_COMMON) flow/detail_route.tcl $(POST_ROUTE_HOOK),MIN_ROUTING_LAYER \
-	  MAX_ROUTING_LAYER ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN POST_ROUTE_HOOK PNR_EXE)
+	  MAX_ROUTING_LAYER ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_CAP_MARGIN POST_ROUTE_HOOK PNR_EXE)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	$(PNR_RUN) flow/detail_route.tcl > $(BUILD)/5_2_route.log 2>&1

@@ -23,10 +23,14 @@ view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_DIR)/$(3)/$(1)/$(
 export TECH_LEF       = $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 export SC_LEF         = $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 export MACRO_LEFS     = $(foreach m,$(MACRO_NAMES),$(call view,lef,$(m).lef,sg13g2_sram))
+# The platform's Liberty copy of the 512x64 SRAM gives its read-data pins a
+# load limit of "6.4e-14" pF, a unit slip for the kit's 0.064 pF, so that every
+# such pin reads as broken and the repairs stop short on limits. Sign-off
+# reads 0.064 pF, so the memories' Liberty comes from the kit.
 export SLOW_LIB_FILES = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
-                        $(foreach m,$(MACRO_NAMES),$(call view,lib,$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+                        $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
-                        $(foreach m,$(MACRO_NAMES),$(call view,lib,$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
+                        $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 # Every clock gate must carry a test enable, and bus holders serve no net here.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold
@@ -182,6 +186,9 @@ export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # read at the minimum RC.
 export ROUTED_SETUP_MARGIN = 0.8
 export ROUTED_HOLD_MARGIN  = 0.05
+# Sign-off reads 12% more wire capacitance at the slow corner than the
+# nominal rules, so the routed repair keeps 12% of each load limit in hand.
+export ROUTED_CAP_MARGIN   = 12
 
 export ANTENNA_CELL   = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
