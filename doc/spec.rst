@@ -37,8 +37,12 @@ The Python reference model is bit-exact to the block at its ports, and the
 arithmetic below is the definition that both follow. Ports and registers are
 specified in the Hepatica-BEV Interface.
 
-The RTL freeze is not declared. The outline joins the specification's limits
-at freeze.
+The RTL is frozen at commit b01dc1b, the last change to ``rtl/``. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The outline is fixed with the freeze: a die of
+2467.20 x 1905.12 um (4,700,312 um2, 4.700 mm2) with a core of
+2447.04 x 1882.44 um, 1.30:1 west to east, sized from the frozen RTL's
+synthesis at a starting utilization of 66%.
 
 2 Units
 =======

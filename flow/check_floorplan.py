@@ -171,7 +171,8 @@ class Checker:
         self.notes = []
 
     def fail(self, text):
-        self.failures.append(text)
+        if text not in self.failures:
+            self.failures.append(text)
 
     def um(self, value):
         return value / self.dbu
@@ -184,15 +185,21 @@ class Checker:
     def number(self, name):
         return float(self.setting(name))
 
-    # Core from the die, with the margin rounded to whole sites and rows as
-    # the floorplan does
+    # Core of the fixed outline; the die must be the fixed one, and the core
+    # must sit on the site and row grid
     def core(self):
+        die = [round(float(value) * self.dbu) for value in self.setting("DIE_AREA").split()]
+        core = [round(float(value) * self.dbu) for value in self.setting("CORE_AREA").split()]
+        if len(die) != 4 or len(core) != 4:
+            raise SystemExit("DIE_AREA and CORE_AREA must each give four numbers")
+        if list(self.design["die"]) != die:
+            self.fail(f"die {self.design['die']} is not the fixed outline {die} (in database units)")
         site_width, row_height = self.macros_site()
-        margin = self.number("CORE_MARGIN")
-        left = round(math.ceil(margin / site_width - 1e-6) * site_width * self.dbu)
-        bottom = round(math.ceil(margin / row_height - 1e-6) * row_height * self.dbu)
-        die = self.design["die"]
-        return (left, bottom, die[2] - left, die[3] - bottom)
+        for value, step, name in ((core[0], site_width, "west"), (core[2], site_width, "east"),
+                                  (core[1], row_height, "south"), (core[3], row_height, "north")):
+            if value % round(step * self.dbu):
+                self.fail(f"core {name} edge at {self.um(value):.3f} um is off the grid of {step} um")
+        return tuple(core)
 
     def macros_site(self):
         site = self.setting("PLACE_SITE")

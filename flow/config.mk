@@ -46,12 +46,16 @@ export SYNTH_SDC     = constraints/func.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Cell and macro area over core area, with the scan flops counted, and the
-# width over height of the core. The margin is rounded up to whole sites and
-# rows, which keeps the core origin on the track grids too.
+# The outline, fixed at the RTL freeze: 2467.20 x 1905.12 um (4.700 mm2),
+# with a core of 2447.04 x 1882.44 um, 1.30:1 west to east. It was sized from
+# the frozen RTL's synthesis at a starting utilization of 66% (cell and macro
+# area over core area, scan flops counted), with a margin of 10 um rounded up
+# to whole sites and rows, which keeps the core on the track grids. The
+# floorplan check holds the utilization and shape to the targets below.
+export DIE_AREA          = 0 0 2467.20 1905.12
+export CORE_AREA         = 10.08 11.34 2457.12 1893.78
 export CORE_UTILIZATION  = 66
 export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN       = 10
 
 # Port buffers, tie cells and repair may raise the utilization by up to this
 # many points before the clock tree.

@@ -48,20 +48,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outline is fixed since the RTL freeze (DIE_AREA and CORE_AREA). The
+# utilization and shape that synthesis now gives are reported against it, and
+# the floorplan check holds them to the targets.
 set core_area   [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+lassign $::env(DIE_AREA)  die_lx  die_ly  die_ux  die_uy
+lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 puts [format "Cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
+puts [format "Starting utilization %.2f%% of the fixed core (target %s%%); at the target the core would be %.0f um2 against %.0f" \
+  [expr {($cell_area + $macro_area) * 100.0 / ($core_width * $core_height)}] \
+  $::env(CORE_UTILIZATION) $core_area [expr {$core_width * $core_height}]]
 
-# The core origin sits on the site and row grid, and the die leaves the same
-# margin on the far sides.
-set core_lx [format %.3f [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-6) * $site_width}]]
-set core_ly [format %.3f [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]]
-set core_ux [format %.3f [expr {$core_lx + $core_width}]]
-set core_uy [format %.3f [expr {$core_ly + $core_height}]]
-set die_ux  [format %.3f [expr {$core_ux + $core_lx}]]
-set die_uy  [format %.3f [expr {$core_uy + $core_ly}]]
+# The core origin and far corner sit on the site and row grid.
+foreach {value step name} [list $core_lx $site_width "core west edge" $core_ux $site_width "core east edge" \
+                             $core_ly $row_height "core south edge" $core_uy $row_height "core north edge"] {
+  set steps [expr {$value / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "$name at $value um is off the grid of $step um"
+  }
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_ux $die_uy] \

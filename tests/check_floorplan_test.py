@@ -50,6 +50,11 @@ def squeeze_channel(text):
     return re.subn(pattern, rf"\g<1>{new_y}\g<2>", text, count=1)
 
 
+def widen_die(text):
+    return re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
+                   lambda match: f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 4800} {match.group(2)} )", text, count=1)
+
+
 def cut_chain(text):
     return re.subn(r" \( [^ ()]+ SCD \)", "", text, count=1)
 
@@ -82,6 +87,7 @@ def main():
         ("return pin on the north edge", move_return_pin, "pin fe_ret_valid is on the north edge"),
         ("channel of 30 um under the grid", squeeze_channel, "channel under u_evidence.g_grid[3].u_grid.u_macro"),
         ("scan chain cut", cut_chain, "scan flops are in no chain"),
+        ("die 4.8 um wider than the fixed outline", widen_die, "is not the fixed outline"),
     ]
     for name, damage, expected in cases:
         damaged, count = damage(text)
