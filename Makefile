@@ -158,6 +158,9 @@ final: $(BUILD)/final.odb
 # GDS
 # ------------------------------------------------------------------------------
 
+# The GDS merge needs KLayout's Python module, which the system's Python has.
+PYTHON_EXE ?= python3
+
 GDS_INPUTS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(GDS_INPUTS)
@@ -223,16 +226,21 @@ runs/$(DESIGN_NAME)_routed.png: $(BUILD)/final.odb flow/picture.tcl
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: every stage to GDS, the whole sign-off command, then
-# the project's own checks of the routed block. The checks run even when
-# sign-off fails, and the target fails if either does.
+# the project's own checks of the routed block and its netlist (scan shift and
+# four-state reset of the routed netlist, equivalence of the placed one). The
+# checks run even when sign-off fails, and the target fails if any does.
 SIGNOFF_JOBS ?= 8
+# --record writes the figures of a passing run to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	status=0; \
-	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=final scan-sim xprop-sim || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=3_3_detailed equiv || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
