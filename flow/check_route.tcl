@@ -111,13 +111,37 @@ result route-supply [expr {$loose + [llength $broken]}] \
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
+# The kit's extraction rules are nominal. Setup is read at the maximum RC and
+# hold at the minimum, as sign-off reads them, by scaling the capacitance unit
+# of the SPEF for each corner (CHECK_CAP_SCALE).
+proc scale_spef {source target scale} {
+  set in  [open $source]
+  set out [open $target w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  if {!$found} {
+    error "$source has no *C_UNIT line"
+  }
+}
+
 # Extraction refuses a layout with opens or shorts. The timing items then
 # fail as untimed, and the other items are still reported.
 set extracted [expr {![catch {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $reports/check_route.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/check_route.spef
+  foreach {corner scale} $::env(CHECK_CAP_SCALE) {
+    scale_spef $reports/check_route.spef $reports/check_route_$corner.spef $scale
+    read_spef -corner $corner $reports/check_route_$corner.spef
   }
 } message]}]
 if {!$extracted} {

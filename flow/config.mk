@@ -194,6 +194,11 @@ export ROUTED_HOLD_MARGIN  = 0.05
 # nominal rules, so the routed repair keeps 12% of each load limit in hand.
 export ROUTED_CAP_MARGIN   = 12
 
+# Wire capacitance of the route checks' timing against the nominal
+# extraction, for the maximum RC at the slow corner and the minimum at the
+# fast one
+export CHECK_CAP_SCALE = slow 1.12 fast 0.88
+
 export ANTENNA_CELL   = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 
