@@ -9,7 +9,7 @@ export BUILD_DIR = build/$(DESIGN_NAME)
 BUILD = $(BUILD_DIR)
 
 .PHONY: all synth floorplan place clone cts route final gds check-floorplan test-check stages \
-        stages-routed fanout check-route test-check-route early picture signoff cases FORCE
+        stages-routed fanout check-route test-check-route early picture signoff views cases FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -170,6 +170,25 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(GDS_INPUTS)
 gds: $(BUILD)/final.gds
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, abstract LEF, a Liberty model for each corner, the routed netlist, SPEF
+# (nominal and at each corner's RC) and the constraints as the layout reads
+# them, all in $(BUILD)/views
+VIEWS = $(BUILD)/views
+
+views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/scale_spef.tcl
+	VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl > $(BUILD)/views_slow.log 2>&1
+	VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl > $(BUILD)/views_fast.log 2>&1
+	$(MAKE) NETLIST_STAGE=final netlist
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
+	@for view in final.gds final.v final.spef final_slow.spef final_fast.spef $(DESIGN_NAME).lef \
+	  $(DESIGN_NAME).sdc $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib; do \
+	  test -s $(VIEWS)/$$view || { echo "missing view: $$view"; exit 1; }; done
+	@ls $(VIEWS)
+
+# ------------------------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------------------------
 
@@ -240,6 +259,7 @@ signoff:
 	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final scan-sim xprop-sim || status=1; \
+	  $(MAKE) views || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=3_3_detailed equiv || status=1; \
 	  exit $$status
 
@@ -294,6 +314,7 @@ ci: test
 	$(MAKE) final
 	$(MAKE) check-floorplan test-check
 	$(MAKE) check-route test-check-route stages-routed fanout
+	$(MAKE) views
 	$(MAKE) NETLIST_STAGE=final scan-sim xprop-sim
 	$(MAKE) NETLIST_STAGE=3_3_detailed equiv
 	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl \

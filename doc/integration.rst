@@ -150,8 +150,10 @@ shift    1         1            both at 25 MHz
 
 With ``test_mode`` high the reset synchronizers are bypassed, so both resets
 act directly from the ports. The memories are not written while ``scan_en`` is
-high. The scan ports are on the south edge. The chain lengths come from the
-scan stitching of the layout and are pending.
+high. The scan ports are on the south edge. The core_clk chains hold 896 or 897
+flops each and the hclk chain 95 (run route-5). The 327 register copies that
+the layout adds for fanout are not on the chains, so scan neither loads nor
+observes them.
 
 8 Supplies
 ==========
@@ -167,23 +169,30 @@ budgeted at the chip level.
 9 Hand-off views
 ================
 
-The views below are produced by make targets of the repository (listed in its
-README) from the routed database. They are not committed.
+The views below are produced by ``make views`` from the routed database, in
+``build/hepatica_bev/views``. They are not committed. Each Liberty model is
+written in a session that loads only its own corner, with the parasitics
+scaled to that corner's RC and without the driving cell that the block's
+constraints put on its inputs.
 
-=================  ==============================================================
-View               Content
-=================  ==============================================================
-GDS                layout merged with the kit's cells and macros
-LEF                abstract with outline, pins, routing obstructions up to Metal5
-                   and the TopMetal2 supply pins
-Liberty, slow      timing model at 1.08 V, 125 C, functional mode
-Liberty, fast      timing model at 1.32 V, -40 C, functional mode
-Netlist            routed Verilog netlist with the scan chains and macro instances
-SPEF               extracted parasitics of the routed block
-SDC                constraints of the functional and shift modes
-Reports            stage balance and fanout from the routed database, throughput
-                   and latency as measured by the testbench
-=================  ==============================================================
+=========================  ============================================================
+View                       Content
+=========================  ============================================================
+``final.gds``              layout merged with the kit's cells and macros
+``hepatica_bev.lef``       abstract with outline and pins, every layer obstructed over
+                           the outline, supply pins on the TopMetal2 straps
+``hepatica_bev_slow.lib``  Liberty timing model at 1.08 V, 125 C, maximum RC,
+                           functional mode
+``hepatica_bev_fast.lib``  Liberty timing model at 1.32 V, -40 C, minimum RC,
+                           functional mode
+``final.v``                routed Verilog netlist with the scan chains and macros,
+                           without fill cells
+``final.spef``             extracted parasitics at nominal RC, and at the corners'
+                           RC in ``final_slow.spef`` and ``final_fast.spef``
+``hepatica_bev.sdc``       functional-mode constraints as the layout reads them
+=========================  ============================================================
 
-The flow has not yet produced these views, so the area, timing, power and
-chain figures are pending.
+The models leave out path exceptions that name a ``-through`` or ``-to``
+point, so they may be slightly tighter than the block. The shift-mode
+constraints are ``constraints/shift.sdc`` of the repository. The area,
+timing, power and chain figures of run route-5 are in the README.

@@ -114,25 +114,7 @@ result route-supply [expr {$loose + [llength $broken]}] \
 # The kit's extraction rules are nominal. Setup is read at the maximum RC and
 # hold at the minimum, as sign-off reads them, by scaling the capacitance unit
 # of the SPEF for each corner (CHECK_CAP_SCALE).
-proc scale_spef {source target scale} {
-  set in  [open $source]
-  set out [open $target w]
-  set found 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
-      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
-      set found 1
-      break
-    }
-    puts $out $line
-  }
-  fcopy $in $out
-  close $in
-  close $out
-  if {!$found} {
-    error "$source has no *C_UNIT line"
-  }
-}
+source flow/scale_spef.tcl
 
 # Extraction refuses a layout with opens or shorts. The timing items then
 # fail as untimed, and the other items are still reported.
