@@ -44,7 +44,34 @@ read_sdc constraints/func.sdc
 # the same reset trees through the bypass that the synchronized one drives.
 unset_case_analysis [get_ports scan_en]
 
+# The platform's RC script writes its via values, in kilo-ohms, into the
+# technology's cut layers, where extraction reads ohms, so routed vias would
+# extract at a thousandth of an ohm. The technology LEF's values are put back
+# after it, as sign-off extracts with them.
+set lef [open $::env(TECH_LEF)]
+set cut_ohms [dict create]
+set layer ""
+set cut 0
+foreach line [split [read $lef] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    dict set cut_ohms $layer $ohms
+  }
+}
+close $lef
+if {[dict size $cut_ohms] == 0} {
+  error "no cut layer resistance found in $::env(TECH_LEF)"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
+dict for {name ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A netlist has no tracks yet, and floorplan.tcl sets the layers after making them.
