@@ -9,7 +9,7 @@ export BUILD_DIR = build/$(DESIGN_NAME)
 BUILD = $(BUILD_DIR)
 
 .PHONY: all synth floorplan place clone cts route final gds check-floorplan test-check stages \
-        stages-routed fanout check-route test-check-route early picture signoff views cases FORCE
+        stages-routed fanout check-route test-check-route early picture signoff views eco cases FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -146,8 +146,17 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 
 route: $(BUILD)/5_2_route.odb
 
-$(BUILD)/final.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb $(ROUTE_COMMON) flow/finish.tcl,FILL_CELLS PNR_EXE)
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb $(ROUTE_COMMON) flow/eco.tcl flow/scale_spef.tcl,CHECK_CAP_SCALE \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1
+
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/final.stamp: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_3_eco.odb $(ROUTE_COMMON) flow/finish.tcl,FILL_CELLS PNR_EXE)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(PNR_RUN) flow/finish.tcl > $(BUILD)/final.log 2>&1

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/5_2_route.odb
+set stage_input $::env(BUILD_DIR)/5_3_eco.odb
 source flow/setup.tcl
 
 set reports $build/reports
