@@ -44,12 +44,9 @@ evidence macros near (2433.6, 1008.0) um by 626 tracks, and the detours cost
 **Routed repair.** A few slew and load misses appear only on the routed
 wires, in the channels of the evidence column. The layout tool's repair on
 extracted routes now runs after detailed routing, from a hook of the tool
-layer. It kept one round::
-
-   [INFO RCX-0910] Routed: setup slack 0.324, total 0.000, hold slack 0.083, pins at or over limits 456.
-   [INFO RCX-0911] Round 1 kept: setup slack 0.514, total 0.000, hold slack 0.108, pins at or over limits 448.
-
-The 448 pins left are the SRAM data outputs, whose capacitance limit the
+layer. It kept one round, which raised setup from 0.324 to 0.514 ns and left
+448 of 456 pins at or over a limit (its log lines are in the tools notes,
+section 4). The 448 pins left are the SRAM data outputs, whose capacitance limit the
 flow platform's Liberty copy of the 512x64 macro gives as 6.4e-14 pF.
 Sign-off corrects that value to 0.064 pF, and they pass there.
 
