@@ -4,14 +4,17 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import contextlib
 import math
 import os
+import random
 import sys
 
 import numpy as np
 
 import evidence
 import hepatica_model as hm
+import pixel
 import remap
 
 PATCHES = 32
@@ -240,6 +243,43 @@ def check_table(words, expect_error):
 
 
 # -----------------------------------------------------------------------------
+# Camera images
+# -----------------------------------------------------------------------------
+# Image 0 is the test image of the model. Its Cr depends on the row alone and
+# neighbouring pixels differ by little, so image 1 gives every channel of every
+# pixel a hashed 10-bit value. That drives the bilinear, gain and blend
+# arithmetic with unrelated corner values over the whole range.
+
+WORD_MASK = 0xFFFF_FFFF
+
+
+def noise_pixel(cam, x, y):
+    """Image 1 value (Y, Cb, Cr) at integer source point (x, y); ints or arrays."""
+    values = []
+    for ch in range(pixel.CHANNELS):
+        h = (x * 40503 + y * 54059 + cam * 7919 + ch * 104729) & WORD_MASK
+        h ^= h >> 15
+        h = (h * 0x2C1B_3C6D) & WORD_MASK
+        h ^= h >> 12
+        values.append((h >> 8) & 1023)
+    return tuple(values)
+
+
+IMAGES = {0: pixel.pixel, 1: noise_pixel}
+
+
+@contextlib.contextmanager
+def camera_image(image):
+    """Let the model's sampling lanes read the given image."""
+    model_image = pixel.pixel
+    pixel.pixel = IMAGES[image]
+    try:
+        yield
+    finally:
+        pixel.pixel = model_image
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -252,28 +292,63 @@ def yaw_word(value):
     return int(round(value * 4096)) & 0xFFFF
 
 
+def scattered_coordinates(seed):
+    """Table writes that give node rows 0 and 1 random coordinates in every pair.
+
+    The camera tags stay, so the patches keep their cameras, but the slots of an
+    overlap get unrelated slopes and every fraction occurs.
+    """
+    draw = random.Random(seed)
+    writes = []
+    for n in (0, 1):
+        for m in range(remap.NODE_COUNT):
+            word = remap.coord_word(draw.randint(0, U_LIMIT), draw.randint(0, V_LIMIT),
+                                    draw.randint(0, U_LIMIT), draw.randint(0, V_LIMIT))
+            address = 8 * (remap.NODE_COUNT * n + m)
+            writes += [(address, word & 0xFFFF_FFFF), (address + 4, word >> 32)]
+    return writes
+
+
+# Seeds of frame 5 of case gains, one per camera and channel, from 515 to 4095.
+# Every seed is odd, so r * g takes every residue modulo 1024 as r varies, and
+# 3 modulo 4, which reaches carries in the gain product that even gains do not.
+NOISE_SEEDS = [1023, 2047, 767, 1531, 1279, 3071, 4095, 515, 1027, 1795, 2559, 895]
+
+# Seeds of frame 7, far from the gains that the sums lead to, so that a single
+# iteration leaves them unconverged and a second one would move them again
+FAR_SEEDS = [512, 3000, 700, 2800, 900, 2600, 3400, 600, 2200, 1000, 3800, 400]
+
+
 def case_list():
     main = table_main()
     seed_index = 3 * 3 + 0
     return {
         "main": dict(table=main, frames=[[(hm.FRAME_BANDS, 2)]]),
-        "gains": dict(table=main, frames=[
+        "gains": dict(table=main, images=[0, 0, 0, 0, 0, 1, 1, 1], frames=[
             [(hm.FRAME_BANDS, 1), (hm.GAIN_CTRL, 0x108)],
             [],
             [(hm.GAIN_SEED + 4 * seed_index, 1536)],
             [],
             [],
+            [(hm.GAIN_SEED + 4 * i, seed) for i, seed in enumerate(NOISE_SEEDS)]
+            + [(hm.GAIN_CTRL, 0xF0F)] + scattered_coordinates(5),
+            [],
+            [(hm.GAIN_SEED + 4 * i, seed) for i, seed in enumerate(FAR_SEEDS)]
+            + [(hm.GAIN_CTRL, 0x001)],
         ]),
         # Base rows 47, 15, 13 and 16 put the observed rows into every grid
         # macro. Base columns 9 and 3 leave one and three cells in the last
         # physical word of each row. Base column 6 leaves two cells in the
         # first word, and frame 3 reads them back as logical columns 3 and 4.
+        # The move of -35 rows in frame 4 brings the rows that hold frame 0's
+        # evidence round into the entering rows, which must read as zero.
         "evidence": dict(table=main, frames=[
             [(hm.FRAME_BANDS, 2), (hm.DECAY, 0xE0),
              (hm.ODO_SPEED, speed_word(-25.625)), (hm.ODO_YAW, yaw_word(-0.03125))],
             [(hm.ODO_SPEED, speed_word(-36.5)), (hm.ODO_YAW, yaw_word(-0.375))],
             [(hm.ODO_SPEED, speed_word(23.6875)), (hm.ODO_YAW, yaw_word(-0.5625))],
             [(hm.ODO_SPEED, speed_word(4.6875)), (hm.ODO_YAW, yaw_word(-0.25))],
+            [(hm.ODO_SPEED, speed_word(-60.0)), (hm.ODO_YAW, yaw_word(0.125))],
         ]),
         "tblerr": dict(table=table_error_variant(), frames=[
             [(hm.FRAME_BANDS, 1), (hm.FILL, 900 << 20 | 100 << 10 | 800)],
@@ -303,6 +378,22 @@ def grid_macros(model, cells_before, valid_before, result):
     return sorted(observed_macros), sorted(read_macros)
 
 
+def hidden_evidence(grid, cells_before, valid_before, moves):
+    """Earlier evidence in the rows and the columns that enter with a roll.
+
+    The roll has been applied to grid. Returns the sums of the valid old cells
+    that the entering rows and columns must not show, as (rows, columns).
+    """
+    rows_in = evidence.entering(moves[0], evidence.EV_ROWS)
+    physical_rows = (np.arange(evidence.EV_ROWS)[rows_in] + grid.base_row) % evidence.EV_ROWS
+    rows = sum(int(cells_before[p].sum()) for p in physical_rows if valid_before[p])
+    columns_in = evidence.entering(moves[1], evidence.EV_COLS)
+    physical_columns = (np.arange(evidence.EV_COLS)[columns_in] + grid.base_col) % evidence.EV_COLS
+    columns = sum(int(cells_before[p, physical_columns].sum())
+                  for p in range(evidence.EV_ROWS) if valid_before[p])
+    return rows, columns
+
+
 def write_lines(path, lines):
     with open(path, "w", newline="\n") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -316,6 +407,7 @@ def run_case(name, case, out_dir):
 
     cells = []
     summary = []
+    images = case.get("images", [0] * len(case["frames"]))
     for frame, writes in enumerate(case["frames"]):
         for address, data in writes:
             if model.write(address, data) != hm.OKAY:
@@ -325,10 +417,13 @@ def run_case(name, case, out_dir):
             lines += ["%08X" % address, "%08X" % data]
         write_lines(os.path.join(folder, "regs_%d.hex" % frame), lines + ["FFFFFFFF"])
 
+        blend_used = model.blend_en
         cells_before = model.grid.cells.copy()
         valid_before = model.grid.row_valid.copy()
-        result = model.run_frame()
+        with camera_image(images[frame]):
+            result = model.run_frame()
         observed_macros, read_macros = grid_macros(model, cells_before, valid_before, result)
+        hidden = hidden_evidence(model.grid, cells_before, valid_before, result.moves)
         cells.append(len(result.bev))
         write_lines(os.path.join(folder, "bev_%d.hex" % frame),
                     ["%08X" % int(w) for w in result.bev])
@@ -347,22 +442,24 @@ def run_case(name, case, out_dir):
             nonzero=sum(1 for _, _, data in result.evidence if data),
             evidence_sum=sum((data >> (8 * i)) & 0xFF
                              for _, _, data in result.evidence for i in range(8)),
+            image=images[frame], blend_used=blend_used,
             moves=result.moves, roll=values[hm.ROLL], blend_en=values[hm.STATUS] >> 3 & 1,
             errors=values[hm.ERRORS], gains=model.gains_working[:],
             fraction=[axis[2] for axis in model.predictor.state],
-            observed_macros=observed_macros, read_macros=read_macros))
+            observed_macros=observed_macros, read_macros=read_macros, hidden=hidden))
 
     write_lines(os.path.join(folder, "meta.hex"),
-                ["%08X" % len(cells)] + ["%08X" % c for c in cells])
+                ["%08X" % len(cells)] + ["%08X" % c for c in cells]
+                + ["%08X" % image for image in images])
     return summary
 
 
 def print_summary(name, summary):
     print("case %s" % name)
     for item in summary:
-        print("  frame %d  cells %6d  fill %5d  ev words non-zero %4d  move %3d %4d"
+        print("  frame %d  image %d  cells %6d  fill %5d  ev words non-zero %4d  move %3d %4d"
               "  roll %3d %3d  blend_en %d  errors %d  macros observed %-7s read %s"
-              % (item["frame"], item["cells"], item["fill"], item["nonzero"],
+              % (item["frame"], item["image"], item["cells"], item["fill"], item["nonzero"],
                  item["moves"][0], item["moves"][1], item["roll"] & 63, item["roll"] >> 8,
                  item["blend_en"], item["errors"],
                  ",".join(str(m) for m in item["observed_macros"]) or "-",
@@ -384,6 +481,13 @@ def case_problems(name, summary):
             problems.append("blend not enabled after frame 0")
         if summary[0]["gains"] == [1024] * hm.GAIN_COUNT:
             problems.append("gains did not move")
+        noise = [item for item in summary if item["image"] == 1]
+        if len(noise) != 3 or noise[0]["blend_used"] or not noise[1]["blend_used"]:
+            problems.append("the image 1 frames do not run unblended and then blended")
+        elif noise[0]["gains"] == NOISE_SEEDS or len(set(noise[0]["gains"])) < 8:
+            problems.append("the image 1 frames do not run on two sets of varied gains")
+        elif noise[2]["blend_en"] or noise[2]["gains"] == FAR_SEEDS:
+            problems.append("the single iteration after frame 7 converges or does nothing")
     if name == "evidence":
         rows = [item["moves"][0] for item in summary[1:]]
         cols = [item["moves"][1] for item in summary[1:]]
@@ -400,6 +504,12 @@ def case_problems(name, summary):
         if read != {0, 1, 2, 3}:
             problems.append("no evidence read back from grid macros %s"
                             % sorted({0, 1, 2, 3} - read))
+        for axis, label in ((0, "rows"), (1, "columns")):
+            for sign, direction in ((1, "up"), (-1, "down")):
+                if not any(item["hidden"][axis] and item["moves"][axis] * sign > 0
+                           for item in summary):
+                    problems.append("no %s enter with earlier evidence on a roll %s"
+                                    % (label, direction))
         if not any(1 <= (item["roll"] >> 8) % 8 <= 3 for item in summary):
             problems.append("no base column leaves one to three cells in a row's last word")
     return problems

@@ -604,22 +604,35 @@ class GeneratorTest(unittest.TestCase):
     def test_case_problems(self):
         good = [dict(nonzero=5, errors=0, blend_en=1, gains=[1000] + [1024] * 11,
                      moves=(0, 0), fraction=[0, 0], evidence_sum=10, roll=0,
-                     observed_macros=[0], read_macros=[])]
-        self.assertEqual(gen_cases.case_problems("gains", good), [])
-        self.assertEqual(len(gen_cases.case_problems("gains", [dict(good[0], blend_en=0)])), 1)
+                     observed_macros=[0], read_macros=[], image=0, blend_used=0,
+                     hidden=(0, 0))]
+        varied = list(range(1000, 1012))
+        gains_case = good + [dict(good[0], image=1, gains=varied),
+                             dict(good[0], image=1, blend_used=1, gains=varied),
+                             dict(good[0], image=1, blend_used=1, blend_en=0)]
+        self.assertEqual(gen_cases.case_problems("gains", gains_case), [])
+        self.assertEqual(len(gen_cases.case_problems(
+            "gains", [dict(gains_case[0], blend_en=0)] + gains_case[1:])), 1)
+        self.assertEqual(len(gen_cases.case_problems("gains", gains_case[:3])), 1)
+        self.assertEqual(len(gen_cases.case_problems(
+            "gains", gains_case[:3] + [dict(gains_case[3], blend_en=1)])), 1)
         self.assertEqual(len(gen_cases.case_problems("tblerr", good)), 1)
         evidence_case = [dict(good[0], moves=(0, 0), observed_macros=[2, 3]),
                          dict(good[0], moves=(1, -1), roll=9 << 8, observed_macros=[0, 1],
-                              read_macros=[2, 3]),
+                              read_macros=[2, 3], hidden=(5, 5)),
                          dict(good[0], moves=(-1, 1), fraction=[3, 0], evidence_sum=20,
-                              read_macros=[0, 1])]
+                              read_macros=[0, 1], hidden=(5, 5))]
         self.assertEqual(gen_cases.case_problems("evidence", evidence_case), [])
+        self.assertEqual(gen_cases.case_problems(
+            "evidence", evidence_case[:2] + [dict(evidence_case[2], hidden=(0, 5))]),
+            ["no rows enter with earlier evidence on a roll down"])
         evidence_case[2] = dict(evidence_case[2], moves=(0, 1), evidence_sum=5)
-        self.assertEqual(len(gen_cases.case_problems("evidence", evidence_case)), 2)
+        self.assertEqual(len(gen_cases.case_problems("evidence", evidence_case)), 3)
 
     def test_case_problems_grid_macros(self):
         frame = dict(nonzero=5, errors=0, blend_en=1, gains=[1024] * 12, fraction=[3, 0],
-                     evidence_sum=10, roll=0, observed_macros=[], read_macros=[])
+                     evidence_sum=10, roll=0, observed_macros=[], read_macros=[],
+                     hidden=(1, 1))
         evidence_case = [dict(frame, moves=(0, 0), observed_macros=[0, 1, 2]),
                          dict(frame, moves=(1, -1), roll=8 << 8, read_macros=[0, 2]),
                          dict(frame, moves=(-1, 1), roll=12 << 8, evidence_sum=20,

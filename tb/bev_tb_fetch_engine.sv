@@ -1,6 +1,6 @@
 // =============================================================================
 // bev_tb_fetch_engine.sv
-// Frame-store fetch engine model serving the test image
+// Frame-store fetch engine model serving the test images
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -30,6 +30,7 @@ module bev_tb_fetch_engine #(
   int          ready_percent  = 75;
   bit          latency_random;
   int          latency        = 24;
+  int          image          = 0;
   int unsigned random_state   = 32'h1234_5678;
 
   task automatic configure(input bit random_ready, input bit random_latency,
@@ -63,12 +64,29 @@ module bev_tb_fetch_engine #(
   logic [48*LANES-1:0] pending_request [$];
   longint              pending_edge    [$];
   bit                  pending_current [$];
+  int                  pending_image   [$];
 
   // One return with no request behind it, at the next free edge
   bit stray_pending;
 
   task automatic send_stray_return();
     stray_pending = 1'b1;
+  endtask
+
+  // One return with no request behind it, registered at the given core_clk
+  // edge after the core reset release (edge 1 is the first with the reset high)
+  int stray_edge;
+
+  task automatic send_stray_return_at(input int edge_after_release);
+    stray_edge = edge_after_release;
+  endtask
+
+  // Moves every pending return, and those of later requests, back by the given
+  // number of edges, as a fetch engine that stalls would.
+  task automatic delay_returns(input int edges);
+    foreach (pending_edge[i])
+      pending_edge[i] += longint'(edges);
+    last_return_edge += longint'(edges);
   endtask
 
   task automatic clear_counts();
@@ -84,10 +102,11 @@ module bev_tb_fetch_engine #(
     ret_current  = 1'b0;
   end
 
-  function automatic logic [240*LANES-1:0] beat_data(input logic [48*LANES-1:0] request);
+  function automatic logic [240*LANES-1:0] beat_data(input logic [48*LANES-1:0] request,
+                                                     input int request_image);
     logic [240*LANES-1:0] data;
     for (int k = 0; k < REQUESTS; k++)
-      data[120*k +: 120] = quad(request[24*k +: 24]);
+      data[120*k +: 120] = quad(request[24*k +: 24], request_image);
     return data;
   endfunction
 
@@ -146,19 +165,29 @@ module bev_tb_fetch_engine #(
       pending_request.push_back(fe_req_data);
       pending_edge.push_back(return_edge);
       pending_current.push_back(1'b1);
+      pending_image.push_back(image);
       handshakes++;
     end
     stalled      = core_rst_n && fe_req_valid === 1'b1 && !fe_req_ready;
     stalled_data = fe_req_data;
 
     // Return for the next edge
+    if (stray_edge != 0 && core_rst_n && edges_since_release + 1 == longint'(stray_edge)) begin
+      if (pending_edge.size() > 0 && pending_edge[0] == edge_number + 1) begin
+        errors++;
+        $display("[%0.1f ns] CHECK FAILED: stray return at edge %0d after release meets a return",
+                 $realtime, stray_edge);
+      end
+      stray_pending = 1'b1;
+      stray_edge    = 0;
+    end
     if (pending_edge.size() > 0 && pending_edge[0] <= edge_number) begin
       errors++;
       $display("[%0.1f ns] CHECK FAILED: fetch model missed a return edge", $realtime);
     end
     if (pending_edge.size() > 0 && pending_edge[0] == edge_number + 1) begin
       fe_ret_valid <= #(DRIVE_DELAY) 1'b1;
-      fe_ret_data  <= #(DRIVE_DELAY) beat_data(pending_request[0]);
+      fe_ret_data  <= #(DRIVE_DELAY) beat_data(pending_request[0], pending_image[0]);
       ret_current  <= #(DRIVE_DELAY) pending_current[0];
       if (pending_current[0])
         returns++;
@@ -167,6 +196,7 @@ module bev_tb_fetch_engine #(
       void'(pending_request.pop_front());
       void'(pending_edge.pop_front());
       void'(pending_current.pop_front());
+      void'(pending_image.pop_front());
     end else begin
       // The data lines carry noise between returns, because only fe_ret_valid qualifies them.
       junk = '0;

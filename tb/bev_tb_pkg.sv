@@ -1,6 +1,6 @@
 // =============================================================================
 // bev_tb_pkg.sv
-// Testbench constants, test image and file helpers
+// Testbench constants, test images and file helpers
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -85,16 +85,36 @@ package bev_tb_pkg;
     return {luma[9:0], blue[9:0], red[9:0]};
   endfunction
 
+  // Image 1 gives every channel a hashed value, so that neighbouring pixels
+  // and channels are unrelated. The arithmetic wraps at 32 bits.
+  function automatic logic [29:0] noise_pixel(input int camera, input int x, input int y);
+    int unsigned hash;
+    logic [29:0] value;
+    for (int channel = 0; channel < 3; channel++) begin
+      hash = x * 40503 + y * 54059 + camera * 7919 + channel * 104729;
+      hash = hash ^ (hash >> 15);
+      hash = hash * 32'h2C1B_3C6D;
+      hash = hash ^ (hash >> 12);
+      value[10 * (2 - channel) +: 10] = hash[17:8];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [29:0] image_pixel(input int image, input int camera, input int x,
+                                              input int y);
+    return (image == 1) ? noise_pixel(camera, x, y) : pixel(camera, x, y);
+  endfunction
+
   // Request {camera[1:0], y[10:0], x[10:0]} to quad {p11, p10, p01, p00}
-  function automatic logic [119:0] quad(input logic [23:0] request);
+  function automatic logic [119:0] quad(input logic [23:0] request, input int image);
     int camera;
     int x;
     int y;
     camera = int'(request[23:22]);
     y      = int'(request[21:11]);
     x      = int'(request[10:0]);
-    return {pixel(camera, x + 1, y + 1), pixel(camera, x, y + 1),
-            pixel(camera, x + 1, y), pixel(camera, x, y)};
+    return {image_pixel(image, camera, x + 1, y + 1), image_pixel(image, camera, x, y + 1),
+            image_pixel(image, camera, x + 1, y), image_pixel(image, camera, x, y)};
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -87,6 +87,7 @@ module bev_tb_scoreboard #(
   // ---------------------------------------------------------------------------
 
   bit      armed;
+  bit      muted;
   bit      compare_data;
   bit      check_bubbles;
   int      cells_expected;
@@ -107,6 +108,7 @@ module bev_tb_scoreboard #(
 
   task automatic arm(input int cells, input bit compare, input bit bubbles_checked);
     armed          = 1'b1;
+    muted          = 1'b0;
     compare_data   = compare;
     check_bubbles  = bubbles_checked;
     cells_expected = cells;
@@ -125,7 +127,14 @@ module bev_tb_scoreboard #(
 
   task automatic disarm();
     armed = 1'b0;
+    muted = 1'b0;
     return_edges.delete();
+  endtask
+
+  // Outputs are not judged until the next arm or disarm, for a stream that the
+  // specification leaves undefined.
+  task automatic mute();
+    muted = 1'b1;
   endtask
 
   // Called after the frame-done interrupt. Leaves the window closed, so any
@@ -175,7 +184,9 @@ module bev_tb_scoreboard #(
     end
 
     // BEV stream
-    if (bev_valid === 1'b1) begin
+    if (muted) begin
+      // nothing is judged
+    end else if (bev_valid === 1'b1) begin
       seen_cell = {bev_sof, bev_eol, bev_data};
       if (!armed || cell_count >= cells_expected) begin
         errors++;
@@ -229,7 +240,7 @@ module bev_tb_scoreboard #(
     end
 
     // Evidence stream
-    if (ev_valid === 1'b1) begin
+    if (!muted && ev_valid === 1'b1) begin
       seen_word = {5'd0, ev_row, ev_col, ev_data};
       if (!armed || ev_count >= EV_WORDS) begin
         errors++;

@@ -267,8 +267,9 @@ module hepatica_bev_tb;
   // Case files
   // ---------------------------------------------------------------------------
 
-  logic [31:0] meta_words [64];
+  logic [31:0] meta_words [128];
   int          frame_cells [63];
+  int          frame_image [63];
   logic [63:0] table_words [TABLE_WORDS];
   logic [31:0] pair_words [512];
 
@@ -286,15 +287,26 @@ module hepatica_bev_tb;
       fail($sformatf("%s missing or short (%0d lines)", path, lines));
       return;
     end
+    if (lines > 128) begin
+      fail($sformatf("%s has %0d lines", path, lines));
+      return;
+    end
     $readmemh(path, meta_words, 0, lines - 1);
     frames = int'(meta_words[0]);
-    if (frames < 1 || frames > 62 || lines != frames + 1) begin
+    if (frames < 1 || frames > 62 || lines != 2 * frames + 1) begin
       fail($sformatf("%s holds %0d frames in %0d lines", path, frames, lines));
       frames = 0;
       return;
     end
-    for (int f = 0; f < frames; f++)
+    for (int f = 0; f < frames; f++) begin
       frame_cells[f] = int'(meta_words[1 + f]);
+      frame_image[f] = int'(meta_words[1 + frames + f]);
+      if (frame_image[f] > 1) begin
+        fail($sformatf("%s gives frame %0d the unknown image %0d", path, f, frame_image[f]));
+        frames = 0;
+        return;
+      end
+    end
   endtask
 
   // Reads an address and data list closed by FFFFFFFF; returns the number of pairs.
@@ -541,6 +553,7 @@ module hepatica_bev_tb;
       fail("irq high before START");
     u_score.arm(frame_cells[frame], 1'b1, bubbles);
     u_fetch.clear_counts();
+    u_fetch.image = frame_image[frame];
     if (start)
       write_check(ADDR_CONTROL, 32'd1);
   endtask
@@ -847,6 +860,13 @@ module hepatica_bev_tb;
     cut = draw_range(CELLS_PER_BAND + 1600, 2 * CELLS_PER_BAND - 1600);
     wait_cells(cut);
 
+    // Returns 24 cycles late push the outstanding count to about 264, which
+    // must set ERRORS.LATE. The outputs from there on are undefined.
+    u_score.mute();
+    u_fetch.delay_returns(24);
+    repeat (40) @(posedge core_clk);
+    read_check(ADDR_ERRORS, 32'd2);
+
     // Core reset with about 240 beats in flight
     @(posedge hclk);
     #3.0;
@@ -890,6 +910,11 @@ module hepatica_bev_tb;
         u_fetch.clear_counts();
       end
     join_none
+
+    // The core leaves reset at the second edge after the release and holds off
+    // for 256 cycles, so a return registered at edge 259 is the first one that
+    // is not dropped. With no beat outstanding it sets NONE_OUTSTANDING.
+    u_fetch.send_stray_return_at(HOLDOFF_CYCLES + 3);
     bus_read(ADDR_STATUS, data, resp, 1'b1);
     if (core_release_time - assert_time < 160.0 - 0.001)
       fail($sformatf("core reset held %0.3f ns", core_release_time - assert_time));
@@ -905,6 +930,14 @@ module hepatica_bev_tb;
       fail("no return arrived after the core reset was released");
     $display("[%0.1f ns] %0d returns after the core reset release were dropped", $realtime,
              u_fetch.stale_returns);
+
+    // The reset cleared LATE, and the return at edge 259 set NONE_OUTSTANDING.
+    repeat (10) @(posedge core_clk);
+    if (u_fetch.stray_edge != 0)
+      fail("the return at edge 259 after the release was not sent");
+    read_check(ADDR_ERRORS, 32'd4);
+    write_check(ADDR_ERRORS, 32'd7);
+    read_check(ADDR_ERRORS, 32'd0);
 
     u_fetch.configure(1'b1, 1'b1, 0, seed);
     prepare_frame("main", 0, 1'b0);
@@ -1078,6 +1111,11 @@ module hepatica_bev_tb;
     hresetn    <= #(DRIVE_DELAY) 1'b1;
     core_rst_n <= #(DRIVE_DELAY) 1'b1;
     core_release_time = $realtime + DRIVE_DELAY;
+
+    // A return registered at edge 258 after the release falls in the last
+    // cycle of the hold-off and must be dropped without an error, which
+    // check_reset_values sees in ERRORS.
+    u_fetch.send_stray_return_at(HOLDOFF_CYCLES + 2);
     if (!traffic_done)
       fail("register traffic did not stop at the resets");
     bus_read(ADDR_STATUS, data, resp, 1'b1);
@@ -1086,6 +1124,8 @@ module hepatica_bev_tb;
     read_check(ADDR_IRQ_ENABLE, 32'd0);
     read_check(ADDR_IRQ_STATUS, 32'd0);
     wait_holdoff_end();
+    if (u_fetch.stray_edge != 0)
+      fail("the return at edge 258 after the release was not sent");
     check_reset_values();
     u_fetch.configure(1'b1, 1'b1, 0, seed + 7);
     prepare_frame("main", 0, 1'b0);
