@@ -66,5 +66,6 @@ leaves free, so the bench does not check that timing.
 With the new tests, sign-off's bench, coverage, mutants and gatesim checks
 were run again on the layout of run route-6 (``--only``), and all four
 passed: 16 of 16 bench items, 24 of 24 gate-level runs on the synthesized and
-routed netlists, and the default draw at 27 of 30 and 20 of 20. The other
-checks of that run read no test file.
+routed netlists, and the default draw at 27 of 30 and 20 of 20. The power
+check, which reads the activity of the workload run, was not run again; that
+run's case keeps the first image and its frames.
