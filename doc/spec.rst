@@ -740,22 +740,25 @@ OCV on the 5.5 ns path and on the clock insertion delay, and the clock skew,
 are expected to take about 0.9 ns of the 2.1 ns stage margin, which leaves
 about 1.2 ns (estimate).
 
-The cell count and the core size are estimates until the first synthesis and
-placement replace them.
+The cell count and the core size were estimates before the first synthesis.
+The measured figures are those of run route-6.
 
-=======================  =============================  =========
+=======================  =============================  ==================
 Figure                   Estimate                       Measured
-=======================  =============================  =========
-Standard cells, 4 lanes  110,000 (88,000 at 3 lanes,    pending
-                         66,000 at 2 lanes)
-Standard-cell area       2.0 mm2                        pending
-Core area                (2.0 + 1.389) / 0.66 = 5.1     pending
+=======================  =============================  ==================
+Standard cells, 4 lanes  110,000 (88,000 at 3 lanes,    96,283 synthesized,
+                         66,000 at 2 lanes)             113,863 routed
+Standard-cell area       2.0 mm2                        1.65 mm2 with scan
+                                                        flops, 1.88 mm2
+                                                        routed
+Core area                (2.0 + 1.389) / 0.66 = 5.1     4.61 mm2
                          mm2
-Core outline             2580 x 1990 um                 pending
-Utilization              66%                            pending
-=======================  =============================  =========
+Core outline             2580 x 1990 um                 2447.04 x 1882.44
+                                                        um
+Utilization              66%                            65.95% at start
+=======================  =============================  ==================
 
-The core of about 5.1 mm2 stays well inside the die area ceiling of 7 mm2.
+The core of 4.61 mm2 stays well inside the die area ceiling of 7 mm2.
 
 The port budgets leave the following time inside the block. The figure is the
 period less the external delay and the setup uncertainty, before OCV and
