@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# merge_copies.py    Register copies folded back onto their originals
+# ==============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import NAME, KEYWORDS, net_name, read_liberty, single_input  # noqa: E402
+
+COPY = re.compile(r"^(.+)_copy(\d+)$")
+
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+def read_instances(text):
+    """Instances in file order, each with its span and its pins as written."""
+    instances = []
+    pattern = r"^\s*([A-Za-z_]\w*)\s+(" + NAME + r")\s*\((.*?)\);[ \t]*\n?"
+    for match in re.finditer(pattern, text, re.M | re.S):
+        master, name, body = match.groups()
+        if master in KEYWORDS:
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)", body, re.S):
+            pins[pin.group(1)] = pin.group(2).strip()
+        instances.append((net_name(name), master, pins, match.start(), match.end()))
+    return instances
+
+
+def read_assigns(text):
+    assigns = {}
+    pattern = r"^\s*assign\s+(" + NAME + r")\s*=\s*(" + NAME + r"|1'b[01])\s*;"
+    for match in re.finditer(pattern, text, re.M):
+        assigns[net_name(match.group(1))] = net_name(match.group(2))
+    return assigns
+
+
+def written(name):
+    """A net or instance name as Verilog text."""
+    if re.match(r"[A-Za-z_][\w$]*(?:\[\d+\])?$", name):
+        return name
+    return "\\" + name.lstrip("\\") + " "
+
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+class Sources:
+    """The net behind a net through assigns, buffers, inverters and register
+    copies, and whether the way there inverts or passes a copy."""
+
+    def __init__(self, instances, assigns, cells):
+        self.assigns = assigns
+        self.cells = cells
+        self.drivers = {}
+        self.instances = {}
+        for name, master, pins, _, _ in instances:
+            self.instances[name] = (master, pins)
+            for pin, net in pins.items():
+                if cells.get(master, {}).get(pin, {}).get("direction") == "output":
+                    self.drivers[net_name(net)] = (name, master, pin)
+
+    def original_output(self, name, pin):
+        """The net on the same output of the original of a copy, or None."""
+        match = COPY.match(name)
+        if match is None or match.group(1) not in self.instances:
+            return None
+        return self.instances[match.group(1)][1].get(pin)
+
+    def source(self, net):
+        net = net_name(net)
+        inverted = False
+        through_copy = False
+        for _ in range(len(self.drivers) + len(self.assigns) + 1):
+            if net in self.assigns:
+                net = self.assigns[net]
+                continue
+            driver = self.drivers.get(net)
+            if driver is None:
+                return (net, inverted), through_copy
+            name, master, pin = driver
+            original = self.original_output(name, pin)
+            if original is not None:
+                net = net_name(original)
+                through_copy = True
+                continue
+            repeater = single_input(self.cells, master)
+            if repeater is None:
+                return (net, inverted), through_copy
+            net = net_name(self.instances[name][1].get(repeater[0], ""))
+            inverted ^= repeater[1]
+        raise ValueError(f"net {net} lies on a loop of buffers")
+
+    def constant(self, net):
+        """Whether a net is tied, directly or through buffers."""
+        (root, _), _ = self.source(net)
+        if re.match(r"1'b[01]$", root):
+            return True
+        driver = self.drivers.get(root)
+        if driver is None:
+            return False
+        name, master, pin = driver
+        return self.cells.get(master, {}).get(pin, {}).get("function") in ("0", "1")
+
+
+def same_kind(cells, first, second):
+    """Cells that differ at most in drive strength."""
+    if first == second:
+        return True
+    return (re.sub(r"_\d+$", "", first) == re.sub(r"_\d+$", "", second)
+            and cells.get(first) == cells.get(second))
+
+
+# ------------------------------------------------------------------------------
+# Merge
+# ------------------------------------------------------------------------------
+
+def merge(text, cells, buffer_cell, buffer_input, buffer_output,
+          scan_enable="scan_en", scan_enable_pin="SCE", scan_data_pin="SCD"):
+    """The netlist with each copy replaced by a buffer from its original, the
+    numbers of copies, of originals and of copies without a reset, and the
+    errors found."""
+    instances = read_instances(text)
+    sources = Sources(instances, read_assigns(text), cells)
+    by_name = {name: (master, pins) for name, master, pins, _, _ in instances}
+    errors = []
+    edits = []
+    originals = set()
+    unreset_copies = 0
+
+    for name, master, pins, start, end in instances:
+        match = COPY.match(name)
+        if match is None:
+            continue
+        original = match.group(1)
+        if original not in by_name:
+            errors.append(f"{name}: no register {original}")
+            continue
+        original_master, original_pins = by_name[original]
+        if not same_kind(cells, master, original_master):
+            errors.append(f"{name} is a {master}, its original a {original_master}")
+            continue
+        library = cells.get(master)
+        if library is None:
+            errors.append(f"{name}: no Liberty model of {master}")
+            continue
+        if not any(pin.get("function") in ("IQ", "IQN") for pin in library.values()):
+            errors.append(f"{name} ({master}) is not a register")
+            continue
+
+        # Every input must come from the same source with the same polarity,
+        # through buffers, inverters and other copies only, so the copy loads
+        # what the original loads at every edge. A source behind another copy
+        # is the same only once that copy holds its original's state, which a
+        # shared reset ensures, so a copy without a reset may not use one. The
+        # scan data input is exempt from that rule while its enable comes from
+        # the scan enable port, which the proof holds low.
+        different = []
+        through_copies = False
+        scan_held = sources.source(pins.get(scan_enable_pin, ""))[0] == (scan_enable, False)
+        for pin, info in sorted(library.items()):
+            if info.get("direction") != "input":
+                continue
+            copy_source, copy_through = sources.source(pins.get(pin, ""))
+            original_source, original_through = sources.source(original_pins.get(pin, ""))
+            if not (pin == scan_data_pin and scan_held):
+                through_copies |= copy_through or original_through
+            if copy_source != original_source:
+                different.append(f"{pin} from {copy_source[0]}{' inverted' if copy_source[1] else ''}"
+                                 f" against {original_source[0]}"
+                                 f"{' inverted' if original_source[1] else ''}")
+        if different:
+            errors.append(f"{name} differs from {original}: " + "; ".join(different))
+            continue
+        resets = [pin for pin in library if re.match(r"(RESET|SET|CLEAR)", pin)]
+        unreset = all(sources.constant(pins.get(pin, "")) for pin in resets)
+        if unreset and through_copies:
+            errors.append(f"{name} has no reset and takes an input from another copy")
+            continue
+        unreset_copies += unreset
+
+        lines = []
+        for pin, info in sorted(library.items()):
+            if info.get("direction") != "output" or not pins.get(pin):
+                continue
+            if not original_pins.get(pin):
+                errors.append(f"{name}: output {pin} is used, but not on {original}")
+                continue
+            lines.append(f" {buffer_cell} {written(name + '_' + pin + '_merged')} "
+                         f"(.{buffer_input}({written(net_name(original_pins[pin]))}), "
+                         f".{buffer_output}({written(net_name(pins[pin]))}));\n")
+        edits.append((start, end, "".join(lines)))
+        originals.add(original)
+
+    merged = []
+    position = 0
+    for start, end, replacement in edits:
+        merged.append(text[position:start])
+        merged.append(replacement)
+        position = end
+    merged.append(text[position:])
+    return "".join(merged), len(edits), len(originals), unreset_copies, errors
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Replace each register copy of a flat netlist by a buffer from its original.")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--liberty", required=True, nargs="+")
+    parser.add_argument("--buffer", default="sg13g2_buf_1")
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port, held low")
+    args = parser.parse_args()
+
+    cells = {}
+    for path in args.liberty:
+        cells.update(read_liberty(path))
+    repeater = single_input(cells, args.buffer)
+    if repeater is None or repeater[1]:
+        sys.exit(f"{args.buffer} is not a buffer in the Liberty files given")
+    buffer_output = next(pin for pin, info in cells[args.buffer].items()
+                         if info.get("direction") == "output")
+
+    text = open(args.netlist).read()
+    merged, copies, originals, unreset, errors = merge(text, cells, args.buffer, repeater[0], buffer_output,
+                                                   scan_enable=args.scan_enable)
+    for error in errors[:20]:
+        print(f"ERROR: {error}")
+    if errors:
+        sys.exit(f"{len(errors)} register copies cannot be merged; the netlist is not written")
+
+    with open(args.output, "w") as output:
+        output.write(merged)
+    print(f"Merged {copies} copies of {originals} registers ({unreset} copies without a reset)")
+
+
+if __name__ == "__main__":
+    main()
