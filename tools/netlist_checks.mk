@@ -27,14 +27,15 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 600
 EQUIV_LIBERTY  = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIB_FILES),'$(lib)')))
 
-equiv: $(CHECK_NETLIST) tools/eqcheck_job.yaml tests/netlist/remove_ports.py
+equiv: $(CHECK_NETLIST) tools/eqcheck_job.yaml tests/netlist/remove_ports.py tests/netlist/merge_copies.py
 	@test -d $(SYNTH_STAGES) || { echo "missing $(SYNTH_STAGES): synthesis has not run"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/reference.v \
 	  $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	python3 tests/netlist/remove_ports.py $(CHECK_NETLIST) $(EQUIV_DIR)/netlist.v --ports scan_out
+	python3 tests/netlist/remove_ports.py $(CHECK_NETLIST) $(EQUIV_DIR)/ported.v --ports scan_out
+	python3 tests/netlist/merge_copies.py $(EQUIV_DIR)/ported.v $(EQUIV_DIR)/netlist.v --liberty $(SLOW_LIB_FILES)
 	sed -e "s|@INPUTS@|$(notdir $(EQUIV_DIR))|g" -e "s|@HINTS@|$(notdir $(SYNTH_STAGES))|g" \
 	  -e "s|@TOP@|$(DESIGN_NAME)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
