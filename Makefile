@@ -254,9 +254,9 @@ runs/$(DESIGN_NAME)_routed.png: $(BUILD)/final.odb flow/picture.tcl
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: every stage to GDS, the whole sign-off command, then
-# the project's own checks of the routed block and its netlist (scan shift and
-# four-state reset of the routed netlist, equivalence of the placed one). The
-# checks run even when sign-off fails, and the target fails if any does.
+# the project's own checks of the routed block and its netlist (scan shift,
+# four-state reset and equivalence of the routed netlist). The checks run even
+# when sign-off fails, and the target fails if any does.
 SIGNOFF_JOBS ?= 8
 # --record writes the figures of a passing run to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -269,7 +269,7 @@ signoff:
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final scan-sim xprop-sim || status=1; \
 	  $(MAKE) views || status=1; \
-	  $(MAKE) -k NETLIST_STAGE=3_3_detailed equiv || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
@@ -304,18 +304,17 @@ cases:
 
 # The test command of the repository. The function checks of the sign-off
 # command come first because they need only the sources. The flow then runs at
-# full size through detailed routing, and every check of the routed block and
-# the netlist simulations take its last netlist. The equivalence proof of the
-# project's own job takes the placed netlist, the last one without register
-# copies: with the copies made by cloning it ends without an answer. The
-# routed netlist is then proved against the synthesized netlist and the RTL
-# by the sign-off command's equivalence checks.
+# full size through detailed routing, and every check of the routed block, the
+# netlist simulations and the equivalence proof take its last netlist. The
+# routed netlist is also proved against the synthesized netlist and the RTL by
+# the sign-off command's equivalence checks.
 CI_JOBS ?= 8
 
 .PHONY: test ci
 
 test:
 	python3 -m unittest discover -s model
+	python3 -m unittest discover -s tests/netlist -p 'test_*.py'
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).function
 
@@ -325,7 +324,7 @@ ci: test
 	$(MAKE) check-route test-check-route stages-routed fanout
 	$(MAKE) views
 	$(MAKE) NETLIST_STAGE=final scan-sim xprop-sim
-	$(MAKE) NETLIST_STAGE=3_3_detailed equiv
+	$(MAKE) NETLIST_STAGE=final equiv
 	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl \
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).equiv
 	$(MAKE) early
