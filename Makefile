@@ -290,6 +290,7 @@ $(BUILD)/$(NETLIST_STAGE).v: $(BUILD)/$(NETLIST_STAGE).odb flow/write_netlist.tc
 netlist: $(CHECK_NETLIST)
 
 include tools/netlist_checks.mk
+include tools/frame_sim.mk
 
 # ------------------------------------------------------------------------------
 # Test cases
@@ -297,6 +298,28 @@ include tools/netlist_checks.mk
 
 cases:
 	python3 model/gen_cases.py
+
+# The full-frame case (three frames of 1024 rows from reset) is too large to
+# commit, so frame-case writes it into the build folder, and frame-sim runs it
+# through the testbench (+test=frame) in the simulator. test-frame-sim runs a
+# copy in which frame-case-bad has changed one expected BEV cell and one
+# evidence word, and passes only when the run fails on exactly those two.
+FRAME_DIR       ?= build/frame
+FRAME_BAD_FRAME  = 1
+FRAME_BAD_CELL   = 768400
+FRAME_BAD_WORD   = 2036
+
+.PHONY: frame-case frame-case-bad
+
+frame-case:
+	@start=$$(date +%s); \
+	  python3 model/gen_cases.py --frame $(FRAME_DIR)/cases; status=$$?; \
+	  echo "generation exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+frame-case-bad: frame-case
+	rm -rf $(FRAME_DIR)/bad
+	python3 model/gen_cases.py --corrupt $(FRAME_DIR)/cases/frame $(FRAME_DIR)/bad/frame \
+	  --corrupt-at $(FRAME_BAD_FRAME) $(FRAME_BAD_CELL) $(FRAME_BAD_WORD)
 
 # ------------------------------------------------------------------------------
 # Landing check
@@ -315,6 +338,7 @@ CI_JOBS ?= 8
 test:
 	python3 -m unittest discover -s model
 	python3 -m unittest discover -s tests/netlist -p 'test_*.py'
+	$(MAKE) frame-sim test-frame-sim
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).function
 

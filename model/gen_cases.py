@@ -8,6 +8,7 @@ import contextlib
 import math
 import os
 import random
+import shutil
 import sys
 
 import numpy as np
@@ -356,6 +357,42 @@ def case_list():
     }
 
 
+# -----------------------------------------------------------------------------
+# Full-frame case
+# -----------------------------------------------------------------------------
+# Frames of 64 bands reach every node row and patch row of T_MAIN and observe
+# every evidence row. Their files come to about 21 MB, so this case is not
+# committed. It is written into the build folder when the full-frame run needs it.
+
+FULL_FRAME_CELLS = remap.GRID_WIDTH * remap.GRID_HEIGHT
+
+
+def frame_case():
+    """Three full frames from reset, each one depending on the one before."""
+    return dict(table=table_main(), images=[0, 0, 1], frames=[
+        [(hm.DECAY, 0xD0), (hm.ODO_SPEED, speed_word(10.5)), (hm.ODO_YAW, yaw_word(0.25))],
+        [],
+        [(hm.ODO_SPEED, speed_word(-30.25)), (hm.ODO_YAW, yaw_word(1.5))],
+    ])
+
+
+def corrupt_copy(source, target, frame, cell, word):
+    """Copy a case with one expected BEV cell and one evidence word of a frame changed."""
+    shutil.copytree(source, target)
+    for name, line, flip in (("bev_%d.hex" % frame, cell, 1 << 20),
+                             ("ev_%d.hex" % frame, word, 1)):
+        path = os.path.join(target, name)
+        with open(path) as handle:
+            lines = handle.read().split()
+        if not 0 <= line < len(lines):
+            raise ValueError("%s has no line %d" % (path, line + 1))
+        width = len(lines[line])
+        lines[line] = "%0*X" % (width, int(lines[line], 16) ^ flip)
+        write_lines(path, lines)
+    print("%s: BEV cell %d (luma bit 0) and evidence word %d (bit 0) of frame %d changed"
+          % (target, cell, word, frame))
+
+
 def grid_macros(model, cells_before, valid_before, result):
     """Grid macros that take observations, and that give back earlier evidence."""
     grid = model.grid
@@ -437,6 +474,8 @@ def run_case(name, case, out_dir):
         write_lines(os.path.join(folder, "state_%d.hex" % frame), lines + ["FFFFFFFF"])
 
         values = dict(state)
+        observed = evidence.observations(result.luma, result.fill,
+                                         model.regs[hm.FRAME_BANDS]).any(axis=1)
         summary.append(dict(
             frame=frame, cells=len(result.bev), fill=int(result.fill.sum()),
             nonzero=sum(1 for _, _, data in result.evidence if data),
@@ -446,7 +485,8 @@ def run_case(name, case, out_dir):
             moves=result.moves, roll=values[hm.ROLL], blend_en=values[hm.STATUS] >> 3 & 1,
             errors=values[hm.ERRORS], gains=model.gains_working[:],
             fraction=[axis[2] for axis in model.predictor.state],
-            observed_macros=observed_macros, read_macros=read_macros, hidden=hidden))
+            observed_macros=observed_macros, read_macros=read_macros, hidden=hidden,
+            observed_rows=int(observed.sum())))
 
     write_lines(os.path.join(folder, "meta.hex"),
                 ["%08X" % len(cells)] + ["%08X" % c for c in cells]
@@ -512,6 +552,28 @@ def case_problems(name, summary):
                                     % (label, direction))
         if not any(1 <= (item["roll"] >> 8) % 8 <= 3 for item in summary):
             problems.append("no base column leaves one to three cells in a row's last word")
+    if name == "frame":
+        if any(item["errors"] for item in summary):
+            problems.append("table error in a case without one")
+        if len(summary) < 2 or any(item["cells"] != FULL_FRAME_CELLS for item in summary):
+            problems.append("fewer than two frames, or a frame that is not full height")
+        if any(item["observed_rows"] != evidence.EV_ROWS for item in summary):
+            problems.append("a frame leaves evidence rows without observations")
+        later = summary[1:]
+        if summary[0]["gains"] == [pixel.GAIN_ONE] * hm.GAIN_COUNT:
+            problems.append("gains did not move in the blanking of frame 0")
+        if summary[0]["blend_used"] or not all(item["blend_used"] for item in later):
+            problems.append("frame 0 blends, or a later frame does not")
+        if any(0 in item["moves"] for item in summary):
+            problems.append("a frame does not roll on both axes")
+        for axis, label in ((0, "rows"), (1, "columns")):
+            for sign, direction in ((1, "up"), (-1, "down")):
+                if not any(item["hidden"][axis] and item["moves"][axis] * sign > 0
+                           for item in later):
+                    problems.append("no %s enter with earlier evidence on a roll %s"
+                                    % (label, direction))
+        if any(item["read_macros"] != [0, 1, 2, 3] for item in later):
+            problems.append("a later frame does not read earlier evidence from every grid macro")
     return problems
 
 
@@ -520,14 +582,33 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--frame", metavar="DIR",
+                        help="write only the full-frame case, into DIR/frame")
+    parser.add_argument("--corrupt", nargs=2, metavar=("CASE", "COPY"),
+                        help="copy the case folder CASE to COPY with one BEV cell and one "
+                        "evidence word changed, and write nothing else")
+    parser.add_argument("--corrupt-at", nargs=3, type=int, metavar=("FRAME", "CELL", "WORD"),
+                        default=[1, 1000 * remap.GRID_WIDTH + 400, 32 * 63 + 20],
+                        help="frame, BEV cell and evidence word (line numbers from 0) "
+                        "that --corrupt changes")
     args = parser.parse_args()
 
+    if args.corrupt:
+        corrupt_copy(*args.corrupt, *args.corrupt_at)
+        return 0
+
     status = 0
-    cases = case_list()
-    check_table(cases["main"]["table"], expect_error=False)
-    check_table(cases["tblerr"]["table"], expect_error=True)
+    if args.frame:
+        out = args.frame
+        cases = {"frame": frame_case()}
+        shutil.rmtree(os.path.join(out, "frame"), ignore_errors=True)
+    else:
+        out = args.out
+        cases = case_list()
+        check_table(cases["main"]["table"], expect_error=False)
+        check_table(cases["tblerr"]["table"], expect_error=True)
     for name, case in cases.items():
-        summary = run_case(name, case, args.out)
+        summary = run_case(name, case, out)
         if not args.quiet:
             print_summary(name, summary)
         problems = case_problems(name, summary)

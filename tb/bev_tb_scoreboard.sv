@@ -23,7 +23,7 @@ module bev_tb_scoreboard #(
 
   import bev_tb_pkg::*;
 
-  localparam int MAX_CELLS   = 4 * CELLS_PER_BAND;
+  localparam int MAX_CELLS   = 64 * CELLS_PER_BAND;
   localparam int SHOW_LIMIT  = 5;
 
   // ---------------------------------------------------------------------------
@@ -62,7 +62,7 @@ module bev_tb_scoreboard #(
       $display("CHECK FAILED: %s has %0d lines, expected %0d", ev_path, lines, EV_WORDS);
     end
 
-    foreach (bev_expected[i])
+    for (int i = 0; i < cells; i++)
       bev_expected[i] = '1;
     foreach (ev_expected[i])
       ev_expected[i] = '1;

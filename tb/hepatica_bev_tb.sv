@@ -558,12 +558,13 @@ module hepatica_bev_tb;
       write_check(ADDR_CONTROL, 32'd1);
   endtask
 
-  task automatic complete_frame(input string case_name, input int frame);
+  task automatic complete_frame(input string case_name, input int frame,
+                                input real cycles_per_cell = 1.0);
     longint limit;
     longint beats;
     longint waited;
 
-    limit  = longint'((real'(frame_cells[frame]) + 60000.0) * period_ns / 10.0);
+    limit  = longint'((real'(frame_cells[frame]) * cycles_per_cell + 60000.0) * period_ns / 10.0);
     waited = 0;
     while (irq !== 1'b1 && waited < limit) begin
       @(posedge hclk);
@@ -615,6 +616,37 @@ module hepatica_bev_tb;
       mcells    = (window_ns > 0.0) ? real'(u_score.cell_count) / window_ns * 1000.0 : 0.0;
       $display("FIGURE mcells_per_s %0.3f", mcells);
       $display("FIGURE latency_cycles %0d", u_score.latency_max);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Full frames
+  // ---------------------------------------------------------------------------
+
+  // Case frame is too large to commit. It is generated into the build folder,
+  // which +case_dir must name.
+  task automatic test_full_frames();
+    int frames;
+
+    start_up();
+    load_table("frame", TABLE_USED_WORDS);
+    read_meta("frame", frames);
+    if (frames < 2)
+      fail($sformatf("case frame has %0d frames, expected 2 or more", frames));
+    for (int f = 0; f < frames; f++) begin
+      if (frame_cells[f] != 64 * CELLS_PER_BAND)
+        fail($sformatf("frame %0d of case frame has %0d cells, expected a full frame", f,
+                       frame_cells[f]));
+
+      // Always ready at L = 24 and 256, with no bubble, and random ready and
+      // latency in between
+      case (f % 3)
+        0:       u_fetch.configure(1'b0, 1'b0, 24, seed + f);
+        1:       u_fetch.configure(1'b1, 1'b1, 0, seed + f);
+        default: u_fetch.configure(1'b0, 1'b0, MAX_LATENCY, seed + f);
+      endcase
+      prepare_frame("frame", f, !u_fetch.ready_random);
+      complete_frame("frame", f, u_fetch.ready_random ? 2.0 : 1.0);
     end
   endtask
 
@@ -1312,6 +1344,7 @@ module hepatica_bev_tb;
     // About twice the longest passing run, so that a hang ends early.
     case (test_name)
       "gains", "evidence": limit_ns = 4.5e6;
+      "frame":             limit_ns = 5.0e7;
       "xfer_reset":        limit_ns = 0.5e6;
       default:             limit_ns = 2.5e6;
     endcase
@@ -1352,6 +1385,9 @@ module hepatica_bev_tb;
         start_up();
         load_table("evidence", TABLE_USED_WORDS);
         run_case("evidence", 1'b0);
+      end
+      "frame": begin
+        test_full_frames();
       end
       "tblerr_ahb": begin
         u_fetch.configure(1'b0, 1'b0, 2, seed);
