@@ -26,11 +26,12 @@ route-3    GDS, whole sign-off run             0.514     0.000   0.108     0    
 route-4    GDS, sign-off slack and electrical  0.832     0.000   0.108     0         0      3,279,966 (80.4%)
 route-5    GDS, whole sign-off run             0.874     0.000   0.091     0         0      3,277,625 (80.4%)
 route-6    GDS, whole sign-off run, PASS       0.821     0.000   0.074     0         0      3,269,542 (80.2%)
+route-7    GDS, whole sign-off run, PASS       0.821     0.000   0.074     0         0      3,269,542 (80.2%)
 =========  ==================================  ========  ======  ========  ========  =====  ==================
 
 Trials in a scratch folder between these runs are not listed, except where a
 record names them.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run
-route-6). The sign-off command writes it with ``--record`` and compares each
-later whole run against it.
+route-7, equal to those of run route-6). The sign-off command writes it with
+``--record`` and compares each later whole run against it.
