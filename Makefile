@@ -9,7 +9,7 @@ export BUILD_DIR = build/$(DESIGN_NAME)
 BUILD = $(BUILD_DIR)
 
 .PHONY: all synth floorplan place clone cts route final gds check-floorplan test-check stages \
-        stages-routed fanout check-route test-check-route early picture signoff views eco cases FORCE
+        stages-routed fanout check-route test-check-route early density picture signoff views eco cases FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -239,6 +239,20 @@ test-check-route: $(BUILD)/final.odb
 
 early: $(BUILD)/3_3_detailed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out build/signoff/$(DESIGN_NAME).early
+
+# Layer densities of the block's GDS by the kit's deck. The block carries no
+# metal or active fill, so every minimum below is missed until fill is added.
+DENSITY_THREADS ?= 4
+DENSITY_DECK     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+density: $(BUILD)/final.gds
+	rm -rf $(BUILD)/density
+	mkdir -p $(BUILD)/density
+	@$(PYTHON_EXE) $(DENSITY_DECK) --path=$(BUILD)/final.gds --topcell=$(DESIGN_NAME) --density_only \
+	  --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(BUILD))/density > $(BUILD)/density/run.log 2>&1; \
+	  status=$$?; grep -h "Density % =\|Violated rules" $(BUILD)/density/run.log | sed 's/^.*: //'; \
+	  grep -q "Density report\|Density Report" $(BUILD)/density/run.log || { echo "no density report"; status=1; }; \
+	  exit $$status
 
 picture: runs/$(DESIGN_NAME)_placed.png runs/$(DESIGN_NAME)_routed.png
 

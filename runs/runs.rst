@@ -35,3 +35,6 @@ record names them.
 ``signoff.csv`` holds the figures of the last whole sign-off run (run
 route-7, equal to those of run route-6). The sign-off command writes it with
 ``--record`` and compares each later whole run against it.
+
+Run density-1 measured the layer densities of the GDS of run route-7 with the
+kit's deck (``density-1.rst``). It is not a layout run and has no row above.
