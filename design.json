@@ -64,7 +64,7 @@
       "+test=lat1",
       "+test=lat256",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=tall +seed=2",
       "+test=gains",
       "+test=evidence",
       "+test=tblerr_ahb",

@@ -320,6 +320,16 @@ NOISE_SEEDS = [1023, 2047, 767, 1531, 1279, 3071, 4095, 515, 1027, 1795, 2559, 8
 FAR_SEEDS = [512, 3000, 700, 2800, 900, 2600, 3400, 600, 2200, 1000, 3800, 400]
 
 
+# Case tall. Frame 0 of 16 bands ends at BEV row 255, in patch row 7, so it
+# reads node rows 0 to 8 and crosses six patch rows of the surround layout.
+# Frame 1 is short, so that the run stays within the time of the sign-off bench.
+TALL_BANDS = 16
+TALL_SECOND_BANDS = 2
+TALL_LAST_NODE_ROW = 8
+PATCH_CELL_ROWS = remap.PATCH_HEIGHT // 2
+CELLS_PER_BAND = remap.GRID_WIDTH * evidence.BAND_ROWS
+
+
 def case_list():
     main = table_main()
     seed_index = 3 * 3 + 0
@@ -353,6 +363,15 @@ def case_list():
         ]),
         "tblerr": dict(table=table_error_variant(), frames=[
             [(hm.FRAME_BANDS, 1), (hm.FILL, 900 << 20 | 100 << 10 | 800)],
+        ]),
+        # Frame 0 rolls by 14 rows, so its 16 observed rows fill physical rows
+        # 14 to 29 in two grid macros. Frame 1 rolls by 10 rows and 3 columns
+        # over them, and its flush decays the four rows beyond its own two.
+        "tall": dict(table=main, frames=[
+            [(hm.FRAME_BANDS, TALL_BANDS), (hm.DECAY, 0xC8),
+             (hm.ODO_SPEED, speed_word(22.5)), (hm.ODO_YAW, yaw_word(-0.25))],
+            [(hm.FRAME_BANDS, TALL_SECOND_BANDS),
+             (hm.ODO_SPEED, speed_word(3.25)), (hm.ODO_YAW, yaw_word(2.25))],
         ]),
     }
 
@@ -431,6 +450,40 @@ def hidden_evidence(grid, cells_before, valid_before, moves):
     return rows, columns
 
 
+def flushed_evidence(grid, cells_before, valid_before, moves, bands):
+    """Rows beyond the frame that hold earlier evidence, which the flush decays."""
+    rows_in = evidence.entering(moves[0], evidence.EV_ROWS)
+    columns = (np.arange(evidence.EV_COLS) + grid.base_col) % evidence.EV_COLS
+    staying = ~evidence.entering(moves[1], evidence.EV_COLS)
+    count = 0
+    for row in range(bands, evidence.EV_ROWS):
+        physical = (row + grid.base_row) % evidence.EV_ROWS
+        if not rows_in[row] and valid_before[physical] and \
+                cells_before[physical, columns[staying]].any():
+            count += 1
+    return count
+
+
+def frame_geometry(fields):
+    """Patch rows with a camera, the last node row read, and vertical camera changes.
+
+    A change is counted at the first cell row of each patch row from 2 on, where
+    a cell's slot A camera or fill differs from the cell one patch row above.
+    """
+    rows = fields.rows
+    patch_rows = sorted({y // PATCH_CELL_ROWS for y in range(rows)
+                         if not fields.fill[y].all()})
+    last_node_row = (rows - 1) // PATCH_CELL_ROWS + 1
+    changes = 0
+    for y in range(2 * PATCH_CELL_ROWS, rows, PATCH_CELL_ROWS):
+        above = y - PATCH_CELL_ROWS
+        fill_change = fields.fill[y] != fields.fill[above]
+        camera_change = (fields.cam_a[y] != fields.cam_a[above]) & ~fields.fill[y] \
+            & ~fields.fill[above]
+        changes += int((fill_change | camera_change).sum())
+    return patch_rows, last_node_row, changes
+
+
 def write_lines(path, lines):
     with open(path, "w", newline="\n") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -461,6 +514,9 @@ def run_case(name, case, out_dir):
             result = model.run_frame()
         observed_macros, read_macros = grid_macros(model, cells_before, valid_before, result)
         hidden = hidden_evidence(model.grid, cells_before, valid_before, result.moves)
+        flushed = flushed_evidence(model.grid, cells_before, valid_before, result.moves,
+                                   model.regs[hm.FRAME_BANDS])
+        patch_rows, last_node_row, camera_changes = frame_geometry(result.fields)
         cells.append(len(result.bev))
         write_lines(os.path.join(folder, "bev_%d.hex" % frame),
                     ["%08X" % int(w) for w in result.bev])
@@ -486,7 +542,8 @@ def run_case(name, case, out_dir):
             errors=values[hm.ERRORS], gains=model.gains_working[:],
             fraction=[axis[2] for axis in model.predictor.state],
             observed_macros=observed_macros, read_macros=read_macros, hidden=hidden,
-            observed_rows=int(observed.sum())))
+            observed_rows=int(observed.sum()), flushed=flushed, patch_rows=patch_rows,
+            last_node_row=last_node_row, camera_changes=camera_changes))
 
     write_lines(os.path.join(folder, "meta.hex"),
                 ["%08X" % len(cells)] + ["%08X" % c for c in cells]
@@ -505,6 +562,11 @@ def print_summary(name, summary):
                  ",".join(str(m) for m in item["observed_macros"]) or "-",
                  ",".join(str(m) for m in item["read_macros"]) or "-"))
         print("           gains " + " ".join("%4d" % g for g in item["gains"]))
+        if item["patch_rows"] and item["patch_rows"][-1] >= 2:
+            print("           patch rows 0 to %d, node rows to %d, camera changes between "
+                  "patch rows %d, rows observed %d, flushed rows with evidence %d"
+                  % (item["patch_rows"][-1], item["last_node_row"], item["camera_changes"],
+                     item["observed_rows"], item["flushed"]))
 
 
 def case_problems(name, summary):
@@ -552,6 +614,31 @@ def case_problems(name, summary):
                                     % (label, direction))
         if not any(1 <= (item["roll"] >> 8) % 8 <= 3 for item in summary):
             problems.append("no base column leaves one to three cells in a row's last word")
+    if name == "tall":
+        first, second = summary[0], summary[-1]
+        if len(summary) != 2 or any(item["errors"] for item in summary):
+            problems.append("not two frames, or a table error")
+        if first["cells"] != TALL_BANDS * CELLS_PER_BAND or \
+                first["cells"] <= second["cells"]:
+            problems.append("frame 0 is not %d bands, or not taller than frame 1" % TALL_BANDS)
+        if first["last_node_row"] < TALL_LAST_NODE_ROW:
+            problems.append("frame 0 reads no node row past %d" % (TALL_LAST_NODE_ROW - 1))
+        if len([row for row in first["patch_rows"] if row >= 2]) < 3:
+            problems.append("frame 0 has cameras in fewer than three patch rows of the "
+                            "surround layout")
+        if first["camera_changes"] == 0:
+            problems.append("frame 0 has no camera or fill change from patch row 1 on")
+        if first["observed_rows"] != TALL_BANDS:
+            problems.append("frame 0 leaves an evidence row of the frame without observations")
+        if len(first["observed_macros"]) < 2:
+            problems.append("frame 0 observes a single grid macro")
+        if first["blend_used"] or not second["blend_used"] or \
+                first["gains"] == [pixel.GAIN_ONE] * hm.GAIN_COUNT:
+            problems.append("frame 1 does not blend on gains moved by frame 0")
+        if 0 in second["moves"] or not all(second["hidden"]) or not second["read_macros"]:
+            problems.append("frame 1 does not roll on both axes over earlier evidence")
+        if second["flushed"] == 0:
+            problems.append("the flush of frame 1 decays no earlier evidence")
     if name == "frame":
         if any(item["errors"] for item in summary):
             problems.append("table error in a case without one")

@@ -651,6 +651,37 @@ module hepatica_bev_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Tall frame
+  // ---------------------------------------------------------------------------
+
+  // Case tall has a frame of 16 bands and a short frame after it. A case whose
+  // first frame stops short of patch row 3 (BEV rows 96 to 127) fails.
+  localparam int TALL_MIN_BANDS = 8;
+
+  task automatic test_tall();
+    int frames;
+
+    start_up();
+    load_table("tall", TABLE_USED_WORDS);
+    read_meta("tall", frames);
+    if (frames != 2)
+      fail($sformatf("case tall has %0d frames, expected 2", frames));
+    else if (frame_cells[0] < TALL_MIN_BANDS * CELLS_PER_BAND)
+      fail($sformatf("frame 0 of case tall has %0d cells, fewer than %0d bands", frame_cells[0],
+                     TALL_MIN_BANDS));
+
+    // Always ready at L = 128 with no bubble, then random ready and latency
+    for (int f = 0; f < frames; f++) begin
+      if (f == 0)
+        u_fetch.configure(1'b0, 1'b0, 128, seed);
+      else
+        u_fetch.configure(1'b1, 1'b1, 0, seed);
+      prepare_frame("tall", f, !u_fetch.ready_random);
+      complete_frame("tall", f, u_fetch.ready_random ? 2.0 : 1.0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Register and bus checks
   // ---------------------------------------------------------------------------
 
@@ -1344,6 +1375,7 @@ module hepatica_bev_tb;
     // About twice the longest passing run, so that a hang ends early.
     case (test_name)
       "gains", "evidence": limit_ns = 4.5e6;
+      "tall":              limit_ns = 6.0e6;
       "frame":             limit_ns = 5.0e7;
       "xfer_reset":        limit_ns = 0.5e6;
       default:             limit_ns = 2.5e6;
@@ -1385,6 +1417,9 @@ module hepatica_bev_tb;
         start_up();
         load_table("evidence", TABLE_USED_WORDS);
         run_case("evidence", 1'b0);
+      end
+      "tall": begin
+        test_tall();
       end
       "frame": begin
         test_full_frames();
