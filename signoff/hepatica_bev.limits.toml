@@ -81,5 +81,5 @@ figure = "bench_latency_cycles"     # FIGURE latency_cycles, registered last qua
 max = 9
 
 [[goal]]
-figure = "die_area_um2"
-max = 7000000
+figure = "die_area_um2"               # outline fixed at the RTL freeze: 2467.20 x 1905.12 um
+max = 4700400
