@@ -59,7 +59,7 @@ SIM_THREADS ?= 4
 SIM_RUN      = $(SIM_EXE) sim -f tests/netlist/models.f -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED)
 
 SCAN_SIM_DIR    ?= $(BUILD)/scan_sim
-SCAN_STITCH_LOG ?= $(BUILD)/3_1_global.log
+SCAN_STITCH_LOG ?= $(BUILD)/3_4_cloned.log
 XPROP_SIM_DIR   ?= $(BUILD)/xprop_sim
 
 scan-sim: $(CHECK_NETLIST) tests/netlist/scan_chains.py tests/netlist/scan_shift_tb.sv tests/netlist/models.f
@@ -70,7 +70,7 @@ scan-sim: $(CHECK_NETLIST) tests/netlist/scan_chains.py tests/netlist/scan_shift
 	  cat $(SCAN_SIM_DIR)/chains.txt; exit $$status
 	@$(SIM_RUN) $(CHECK_NETLIST) +incdir+$(SCAN_SIM_DIR) tests/netlist/scan_shift_tb.sv --top scan_shift_tb \
 	  > $(SCAN_SIM_DIR)/sim.log 2>&1; status=$$?; \
-	  grep -h "CHECK FAILED\|^Chain\|^ *[0-9]\+  \|^Macro\|^Copies\|SCAN SHIFT" $(SCAN_SIM_DIR)/sim.log | head -n 60; \
+	  grep -h "CHECK FAILED\|^Chain\|^ *[0-9]\+  \|^Macro\|SCAN SHIFT" $(SCAN_SIM_DIR)/sim.log | head -n 60; \
 	  if [ $$status -ne 0 ] || ! grep -q "^SCAN SHIFT PASS" $(SCAN_SIM_DIR)/sim.log; then \
 	    echo "simulation exit $$status, end of its log:"; tail -n 20 $(SCAN_SIM_DIR)/sim.log; exit 1; \
 	  fi
