@@ -78,7 +78,7 @@ PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CORE_CHAINS SCAN_FABRIC_CH
                  SCAN_NO_TAIL SCAN_ROW_BIN PNR_EXE
 
 $(BUILD)/3_1_global.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PLACE_SETTINGS))
+	$(call stamp,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl,$(PLACE_SETTINGS))
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	$(PNR_RUN) flow/place.tcl > $(BUILD)/3_1_global.log 2>&1
@@ -104,8 +104,9 @@ place: $(BUILD)/3_3_detailed.odb
 ROUTE_COMMON = $(FLOW_COMMON) $(RCX_RULES)
 
 $(BUILD)/3_4_cloned.stamp: $(BUILD)/3_3_detailed.odb FORCE
-	$(call stamp,$(BUILD)/3_3_detailed.odb $(FLOW_COMMON) flow/clone.tcl flow/span.tcl,SPAN_REGISTERS SPAN_MAX_SINKS CLONE_SINKS REPEATER_CELLS \
-	  INVERTER_CELLS CLONE_INVERTER PNR_EXE)
+	$(call stamp,$(BUILD)/3_3_detailed.odb $(FLOW_COMMON) flow/clone.tcl flow/span.tcl flow/scan_restitch.tcl \
+	  flow/scan_chains.tcl,SPAN_REGISTERS SPAN_MAX_SINKS CLONE_SINKS REPEATER_CELLS INVERTER_CELLS CLONE_INVERTER \
+	  $(PLACE_SETTINGS))
 
 $(BUILD)/3_4_cloned.odb: $(BUILD)/3_4_cloned.stamp
 	$(PNR_RUN) flow/clone.tcl > $(BUILD)/3_4_cloned.log 2>&1
@@ -281,7 +282,7 @@ signoff:
 	status=0; \
 	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
-	  $(MAKE) -k NETLIST_STAGE=final scan-sim xprop-sim || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
 	  exit $$status
@@ -305,6 +306,24 @@ netlist: $(CHECK_NETLIST)
 
 include tools/netlist_checks.mk
 include tools/frame_sim.mk
+
+# The scan check of a netlist in which one register copy has been taken off
+# its chain must fail, and name that copy.
+SCAN_BAD_DIR = $(BUILD)/scan_sim_bad
+
+.PHONY: test-scan-sim
+
+test-scan-sim: $(CHECK_NETLIST) tests/netlist/unchain_copy.py
+	rm -rf $(SCAN_BAD_DIR)
+	mkdir -p $(SCAN_BAD_DIR)
+	python3 tests/netlist/unchain_copy.py $(CHECK_NETLIST) $(SCAN_BAD_DIR)/netlist.v \
+	  --liberty $(SLOW_LIB_FILES) | tee $(SCAN_BAD_DIR)/damage.txt
+	@copy=$$(sed -n 's/ taken off its chain.*//p' $(SCAN_BAD_DIR)/damage.txt); \
+	  $(MAKE) scan-sim CHECK_NETLIST=$(SCAN_BAD_DIR)/netlist.v SCAN_SIM_DIR=$(SCAN_BAD_DIR)/run \
+	  > $(SCAN_BAD_DIR)/run.log 2>&1; status=$$?; grep "^ERROR" $(SCAN_BAD_DIR)/run.log; \
+	  if [ $$status -ne 0 ] && grep -qF "in no chain, such as $$copy" $(SCAN_BAD_DIR)/run.log; then \
+	    echo "scan test: pass (the netlist without $$copy on a chain fails)"; \
+	  else echo "scan test: FAIL (the damaged netlist was not caught)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Test cases
@@ -361,7 +380,7 @@ ci: test
 	$(MAKE) check-floorplan test-check
 	$(MAKE) check-route test-check-route stages-routed fanout
 	$(MAKE) views
-	$(MAKE) NETLIST_STAGE=final scan-sim xprop-sim
+	$(MAKE) NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim
 	$(MAKE) NETLIST_STAGE=final equiv
 	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl \
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).equiv

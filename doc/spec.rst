@@ -616,7 +616,9 @@ All flops are scan flops. There are 17 chains, 16 on core_clk balanced
 within 10% of each other and 1 on hclk, so no chain crosses clocks. Clock
 gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
 enable on ``scan_en``. Scan flops are swapped in after the floorplan and
-stitched by location after global placement. In the RTL the scan ports are
+stitched by location after global placement. Once the register copies made
+for fanout are placed, the chains are stitched again by location over every
+scan flop, so the copies are on the chains too. In the RTL the scan ports are
 present and ``scan_out`` is tied low. No separate capture mode is constrained.
 
 14 Floorplan

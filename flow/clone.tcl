@@ -114,8 +114,8 @@ proc inverted_net {driver output net group} {
 # Cloning
 # ------------------------------------------------------------------------------
 
-# Each copy takes every input of the original, the scan input and enable
-# included, so it holds the same state in both modes. The repeaters between
+# Each copy takes every input of the original, and keeps its scan input until
+# the chains are stitched again after legal placement. The repeaters between
 # the original and its sinks are removed, each group of sinks is driven by
 # one register placed at its centre, and electrical repair buffers the new
 # nets again. Groups are cut below the limit, because later setup repair
@@ -248,10 +248,11 @@ foreach entry $wide {
 global_connect
 
 # ------------------------------------------------------------------------------
-# Legal placement and repair
+# Legal placement, scan chains and repair
 # ------------------------------------------------------------------------------
 
 detailed_placement
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -160,18 +160,17 @@ def merge(text, cells, buffer_cell, buffer_input, buffer_output,
         # what the original loads at every edge. A source behind another copy
         # is the same only once that copy holds its original's state, which a
         # shared reset ensures, so a copy without a reset may not use one. The
-        # scan data input is exempt from that rule while its enable comes from
-        # the scan enable port, which the proof holds low.
+        # scan data input, which the chains link anywhere, is left out while
+        # its enable comes from the scan enable port, which the proof holds low.
         different = []
         through_copies = False
         scan_held = sources.source(pins.get(scan_enable_pin, ""))[0] == (scan_enable, False)
         for pin, info in sorted(library.items()):
-            if info.get("direction") != "input":
+            if info.get("direction") != "input" or (pin == scan_data_pin and scan_held):
                 continue
             copy_source, copy_through = sources.source(pins.get(pin, ""))
             original_source, original_through = sources.source(original_pins.get(pin, ""))
-            if not (pin == scan_data_pin and scan_held):
-                through_copies |= copy_through or original_through
+            through_copies |= copy_through or original_through
             if copy_source != original_source:
                 different.append(f"{pin} from {copy_source[0]}{' inverted' if copy_source[1] else ''}"
                                  f" against {original_source[0]}"

@@ -9,6 +9,7 @@ import re
 import sys
 
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+COPY = re.compile(r"^.+_copy\d+$")
 SIMPLE = re.compile(r"[A-Za-z_][\w$]*(?:\[\d+\])?$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
@@ -105,14 +106,6 @@ def is_scan_flop(cells, master):
     return "SCD" in pins and "SCE" in pins
 
 
-def state_pin(cells, master):
-    """The output pin that carries the flop's state uninverted."""
-    for name, pin in cells[master].items():
-        if pin.get("direction") == "output" and pin.get("function") == "IQ":
-            return name
-    return None
-
-
 class ScanTracer:
 
     def __init__(self, instances, assigns, cells):
@@ -189,41 +182,13 @@ def find_chains(instances, assigns, cells, chains, scan_in, scan_out):
             owner[flop] = index
         results.append((index, flops, inverted))
 
-    # A copy that the layout made of a chained flop takes the same scan input
-    # and follows its original through the shift without being in a chain.
-    # Its scan input may come from a copy of the flop ahead, so copies are
-    # matched in rounds until no more are found.
-    by_source = {}
-    for _, flops, _ in results:
-        for flop in flops:
-            by_source[tracer.source(instances[flop][1].get("SCD", ""))] = flop
+    # Every scan flop must sit in a chain, the register copies made by the
+    # layout included.
     scan_flops = [name for name, (master, _) in instances.items() if is_scan_flop(cells, master)]
-    sources = {}
-    for name in scan_flops:
-        if name not in owner:
-            try:
-                sources[name] = tracer.source(instances[name][1].get("SCD", ""))
-            except ValueError:
-                sources[name] = None
-    originals = {}
-    matched = True
-    while matched:
-        matched = False
-        for name, source in sources.items():
-            if name in originals or source is None:
-                continue
-            (kind, driver), inverted = source
-            driver = originals.get(driver, driver)
-            original = by_source.get(((kind, driver), inverted))
-            if original is not None:
-                originals[name] = original
-                matched = True
-    copies = sorted(originals.items())
-    unchained = sorted(name for name in sources if name not in originals)
+    unchained = sorted(name for name in scan_flops if name not in owner)
     if unchained:
-        errors.append(f"{len(unchained)} scan flops are in no chain and copy no chained flop, "
-                      f"such as {unchained[0]}")
-    return results, copies, errors, len(scan_flops)
+        errors.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0].lstrip(chr(92))}")
+    return results, errors, len(scan_flops)
 
 
 # ------------------------------------------------------------------------------
@@ -236,39 +201,26 @@ def reference(name, pin):
     return f"dut.{name}.{pin}"
 
 
-def write_include(path, results, copies, enables, cells, instances):
+def write_include(path, results, enables):
     lengths = ", ".join(str(len(flops)) for _, flops, _ in results)
     inversions = ", ".join(str(int(inverted)) for _, _, inverted in results)
     enable_names = ", ".join(f'"{name.lstrip(chr(92))}/{pin}"' for name, pin in enables)
-    copy_names = ", ".join(f'"{name.lstrip(chr(92))}"' for name, _ in copies) or '""'
     lines = [
         "// Written by tests/netlist/scan_chains.py from the netlist under test",
         "",
         f"localparam int CHAINS     = {len(results)};",
         f"localparam int MAX_LENGTH = {max(len(flops) for _, flops, _ in results)};",
         f"localparam int MACRO_PINS = {len(enables)};",
-        f"localparam int COPIES     = {len(copies)};",
-        f"localparam int COPY_WIDTH = {max(len(copies), 1)};",
         "",
         f"localparam int    CHAIN_LENGTH   [CHAINS]     = '{{{lengths}}};",
         f"localparam bit    CHAIN_INVERTED [CHAINS]     = '{{{inversions}}};",
         f"localparam string MACRO_PIN_NAME [MACRO_PINS] = '{{{enable_names}}};",
-        f"localparam string COPY_NAME      [COPY_WIDTH] = '{{{copy_names}}};",
         "",
         "wire [MACRO_PINS-1:0] macro_enable;",
-        "wire [COPY_WIDTH-1:0] copy_state;",
-        "wire [COPY_WIDTH-1:0] original_state;",
         "",
     ]
     for position, (name, pin) in enumerate(enables):
         lines.append(f"assign macro_enable[{position}] = {reference(name, pin)};")
-    if not copies:
-        lines += ["assign copy_state     = 1'b0;", "assign original_state = 1'b0;"]
-    for position, (copy, original) in enumerate(copies):
-        copy_pin = state_pin(cells, instances[copy][0])
-        original_pin = state_pin(cells, instances[original][0])
-        lines.append(f"assign copy_state[{position}]     = {reference(copy, copy_pin)};")
-        lines.append(f"assign original_state[{position}] = {reference(original, original_pin)};")
     with open(path, "w") as output:
         output.write("\n".join(lines) + "\n")
 
@@ -287,6 +239,10 @@ def main():
     parser.add_argument("--stitch-log", required=True,
                         help="log of the stitching step, with a line on each chain")
     parser.add_argument("--include", help="testbench include to write")
+    parser.add_argument("--balanced-chains", type=int, default=16,
+                        help="chains 0 to N-1 share one clock and must be balanced")
+    parser.add_argument("--balance", type=float, default=0.10,
+                        help="longest of those chains over the shortest, less one")
     args = parser.parse_args()
 
     cells = {}
@@ -302,12 +258,9 @@ def main():
     if unknown:
         errors.append(f"cells without a Liberty model: {', '.join(unknown)}")
 
-    results, copies, chain_errors, scan_flops = find_chains(
+    results, chain_errors, scan_flops = find_chains(
         instances, assigns, cells, chains, args.scan_in, args.scan_out)
     errors += chain_errors
-    for copy, original in copies:
-        if None in (state_pin(cells, instances[copy][0]), state_pin(cells, instances[original][0])):
-            errors.append(f"{copy} or {original} has no output of its state")
 
     enables = sorted((name, pin) for name, (_, pins) in instances.items()
                      for pin in pins if pin in args.enable_pins)
@@ -319,14 +272,20 @@ def main():
         first = flops[0].lstrip("\\") if flops else "-"
         print(f"{index:<7}{len(flops):>7}  {'yes' if inverted else 'no':<10}{first}")
     traced = sum(len(flops) for _, flops, _ in results)
+    copies = sum(1 for _, flops, _ in results for flop in flops if COPY.match(flop))
     print(f"{traced} of {scan_flops} scan flops on {len(results)} of {chains} chains, "
-          f"{len(copies)} copies of chained flops, {len(enables)} macro enable pins")
+          f"{copies} of them register copies, {len(enables)} macro enable pins")
 
     if not results or any(not flops for _, flops, _ in results):
         errors.append("a chain holds no flop")
+    balanced = [len(flops) for index, flops, _ in results if index < args.balanced_chains]
+    if len(balanced) != args.balanced_chains:
+        errors.append(f"{len(balanced)} of the first {args.balanced_chains} chains were traced")
+    elif max(balanced) > min(balanced) * (1 + args.balance):
+        errors.append(f"chains 0 to {args.balanced_chains - 1} hold {min(balanced)} to {max(balanced)} flops, "
+                      f"more than {args.balance:.0%} apart")
 
-    # A flop cut out of its chain would pass for a copy, so the lengths must
-    # be those that the chains were stitched with.
+    # The lengths must be those that the chains were stitched with.
     stitched = {}
     log_lines = open(args.stitch_log).readlines() if os.path.exists(args.stitch_log) else []
     for line in log_lines:
@@ -343,7 +302,7 @@ def main():
     if errors:
         return 1
     if args.include:
-        write_include(args.include, results, copies, enables, cells, instances)
+        write_include(args.include, results, enables)
     return 0
 
 

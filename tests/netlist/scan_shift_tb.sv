@@ -6,7 +6,7 @@
 
 module scan_shift_tb;
 
-  // Chains, register copies and memory enable pins of this netlist
+  // Chains and memory enable pins of this netlist
   `include "scan_chains.svh"
 
   // Every chain is checked over at least this many bits past its own length.
@@ -23,8 +23,6 @@ module scan_shift_tb;
   bit pattern [CHAINS][CYCLES];
   int chain_errors [CHAINS];
   int enable_errors;
-  int copy_errors;
-  int copy_checks;
   bit shifting;
 
   // --------------------------------------------------------------------------
@@ -91,25 +89,6 @@ module scan_shift_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Copies of chained flops
-  // --------------------------------------------------------------------------
-
-  // A register that the layout copied keeps its original's scan input but is
-  // in no chain. Once every chain is full of known bits, each copy must hold
-  // what its original holds.
-  task automatic check_copies();
-    copy_checks++;
-    for (int copy_index = 0; copy_index < COPIES; copy_index++) begin
-      if ($isunknown(original_state[copy_index]) || copy_state[copy_index] !== original_state[copy_index]) begin
-        copy_errors++;
-        if (copy_errors <= 5)
-          $display("CHECK FAILED at %0t: copy %s holds %b, its original %b", $realtime,
-                   COPY_NAME[copy_index], copy_state[copy_index], original_state[copy_index]);
-      end
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
   // Shift
   // --------------------------------------------------------------------------
 
@@ -150,8 +129,6 @@ module scan_shift_tb;
     for (int edge_index = 0; edge_index < CYCLES; edge_index++) begin
       @(negedge core_clk);
       check_outputs(edge_index);
-      if (edge_index >= MAX_LENGTH)
-        check_copies();
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = edge_index + 1 < CYCLES ? pattern[chain][edge_index + 1] : 1'b0;
     end
@@ -166,13 +143,6 @@ module scan_shift_tb;
       failed += chain_errors[chain];
     end
     $display("Macro enables high in shift: %0d", enable_errors);
-    $display("Copies of chained flops: %0d, checked at %0d edges, %0d errors", COPIES, copy_checks,
-             copy_errors);
-    failed += copy_errors;
-    if (copy_checks == 0) begin
-      failed++;
-      $display("CHECK FAILED: the copies were never checked");
-    end
     if (failed != 0)
       $error("SCAN SHIFT FAIL");
     else

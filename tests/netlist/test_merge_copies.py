@@ -190,6 +190,16 @@ class MergeTest(unittest.TestCase):
         self.assertEqual(len(errors), 1)
         self.assertIn("CLK from a against clk", errors[0])
 
+    def test_other_scan_data_with_held_enable(self):
+        _, copies, _, _, errors = self.run_merge(ORIGINAL, copy(scan="b"))
+        self.assertEqual((errors, copies), ([], 1))
+
+    def test_other_scan_data_with_free_enable(self):
+        first = ORIGINAL.replace(".SCE(scan_en)", ".SCE(b)")
+        _, _, _, _, errors = self.run_merge(first, copy(scan="d", enable="b"))
+        self.assertEqual(len(errors), 1)
+        self.assertIn("SCD from d against a", errors[0])
+
     def test_missing_original(self):
         _, _, _, _, errors = self.run_merge(copy())
         self.assertEqual(len(errors), 1)
