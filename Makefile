@@ -184,19 +184,52 @@ gds: $(BUILD)/final.gds
 # ------------------------------------------------------------------------------
 
 # GDS, abstract LEF, a Liberty model for each corner, the routed netlist, SPEF
-# (nominal and at each corner's RC) and the constraints as the layout reads
-# them, all in $(BUILD)/views
+# (nominal and at each corner's RC), the constraints of both modes as the
+# layout reads them, and the stage-balance and fanout reports of the routed
+# block, all in VIEWS. The LEF, the models and the constraints are also
+# committed in views/, where views-commit copies them from VIEWS.
 VIEWS = $(BUILD)/views
 
-views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/scale_spef.tcl
-	VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl > $(BUILD)/views_slow.log 2>&1
-	VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl > $(BUILD)/views_fast.log 2>&1
-	$(MAKE) NETLIST_STAGE=final netlist
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
-	@for view in final.gds final.v final.spef final_slow.spef final_fast.spef $(DESIGN_NAME).lef \
-	  $(DESIGN_NAME).sdc $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib; do \
+COMMITTED_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
+                  $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
+VIEW_FILES      = $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).spef $(DESIGN_NAME)_slow.spef \
+                  $(DESIGN_NAME)_fast.spef $(COMMITTED_VIEWS) $(DESIGN_NAME)_stage_balance.rpt \
+                  $(DESIGN_NAME)_fanout.rpt
+
+.PHONY: views-commit
+
+# The reports are written whatever their verdict, so that a block that misses
+# a target can still be handed off. A report without a verdict fails.
+views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/scale_spef.tcl flow/write_netlist.tcl \
+       flow/stage_balance.tcl flow/fanout.tcl
+	@mkdir -p $(VIEWS)
+	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/views_slow.log 2>&1
+	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/views_fast.log 2>&1
+	NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/final_netlist.log 2>&1
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN_NAME).spef
+	-BALANCE_STAGE=final BALANCE_PARASITICS=extracted $(PNR_RUN) flow/stage_balance.tcl \
+	  > $(BUILD)/views_stage_balance.log 2>&1
+	sed -n '/^Stage/,$$p' $(BUILD)/views_stage_balance.log > $(VIEWS)/$(DESIGN_NAME)_stage_balance.rpt
+	-FANOUT_STAGE=final $(PNR_RUN) flow/fanout.tcl > $(BUILD)/views_fanout.log 2>&1
+	sed -n '/^Register/,$$p' $(BUILD)/views_fanout.log > $(VIEWS)/$(DESIGN_NAME)_fanout.rpt
+	@for view in $(VIEW_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "missing view: $$view"; exit 1; }; done
+	@grep -qx "Stage balance: \(pass\|FAIL\)" $(VIEWS)/$(DESIGN_NAME)_stage_balance.rpt || \
+	  { echo "no verdict in $(DESIGN_NAME)_stage_balance.rpt"; exit 1; }
+	@grep -qx "Fanout: \(pass\|FAIL\)" $(VIEWS)/$(DESIGN_NAME)_fanout.rpt || \
+	  { echo "no verdict in $(DESIGN_NAME)_fanout.rpt"; exit 1; }
+	@grep -h "^Stage balance: \|^Fanout: " $(VIEWS)/$(DESIGN_NAME)_stage_balance.rpt $(VIEWS)/$(DESIGN_NAME)_fanout.rpt
 	@ls $(VIEWS)
+
+# Run after make views. The committed copies must equal the built views, which
+# the sign-off command compares ([[rebuilt]]).
+views-commit:
+	@for view in $(COMMITTED_VIEWS); do \
+	  test -s $(VIEWS)/$$view || { echo "missing view: $$view, run make views first"; exit 1; }; done
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # ------------------------------------------------------------------------------
 # Checks and reports
@@ -265,6 +298,58 @@ runs/$(DESIGN_NAME)_routed.png: $(BUILD)/final.odb flow/picture.tcl
 	  $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Figures for chip integration
+# ------------------------------------------------------------------------------
+
+# Clock insertion delay and port slack in each mode and corner (figures),
+# timing with the wire capacitance that the chip's metal fill will add
+# (fill-exposure), and the flow's worst endpoints against the timing reports
+# of the last sign-off run (correlation). Each layout session loads one
+# corner of the routed block.
+FIGURES_DIR      ?= $(BUILD)/reports
+FIGURES_RUN       = $(PNR_RUN) flow/figures.tcl
+SIGNOFF_TIMING   ?= build/signoff/$(DESIGN_NAME)/timing/func
+
+.PHONY: figures fill-exposure correlation
+
+figures: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl
+	mkdir -p $(FIGURES_DIR)
+	FIGURES_DIR=$(FIGURES_DIR) FIGURES_MODE=func FIGURES_CORNER=slow FIGURES_PARTS="latency ports" \
+	  $(FIGURES_RUN) > $(FIGURES_DIR)/figures_func_slow.log 2>&1
+	FIGURES_DIR=$(FIGURES_DIR) FIGURES_MODE=func FIGURES_CORNER=fast FIGURES_PARTS="latency ports" \
+	  $(FIGURES_RUN) > $(FIGURES_DIR)/figures_func_fast.log 2>&1
+	FIGURES_DIR=$(FIGURES_DIR) FIGURES_MODE=shift FIGURES_CORNER=slow FIGURES_PARTS=ports \
+	  $(FIGURES_RUN) > $(FIGURES_DIR)/figures_shift_slow.log 2>&1
+	FIGURES_DIR=$(FIGURES_DIR) FIGURES_MODE=shift FIGURES_CORNER=fast FIGURES_PARTS=ports \
+	  $(FIGURES_RUN) > $(FIGURES_DIR)/figures_shift_fast.log 2>&1
+	cat $(foreach run,func_slow func_fast shift_slow shift_fast,$(FIGURES_DIR)/figures_$(run).rpt) \
+	  > $(FIGURES_DIR)/figures.rpt
+	@cat $(FIGURES_DIR)/figures.rpt
+
+fill-exposure: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl
+	mkdir -p $(FIGURES_DIR)/fill
+	FIGURES_DIR=$(FIGURES_DIR)/fill FIGURES_MODE=func FIGURES_CORNER=slow FIGURES_PARTS=fill \
+	  FILL_CAP_FACTORS="$(FILL_CAP_FACTORS)" $(FIGURES_RUN) > $(FIGURES_DIR)/fill/figures_func_slow.log 2>&1
+	FIGURES_DIR=$(FIGURES_DIR)/fill FIGURES_MODE=func FIGURES_CORNER=fast FIGURES_PARTS=fill \
+	  FILL_CAP_FACTORS="$(FILL_CAP_FACTORS)" $(FIGURES_RUN) > $(FIGURES_DIR)/fill/figures_func_fast.log 2>&1
+	cat $(FIGURES_DIR)/fill/figures_func_slow.rpt $(FIGURES_DIR)/fill/figures_func_fast.rpt \
+	  > $(FIGURES_DIR)/fill_exposure.rpt
+	@cat $(FIGURES_DIR)/fill_exposure.rpt
+
+# The sign-off reports must be newer than the routed database (make signoff).
+correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correlation.py
+	mkdir -p $(FIGURES_DIR)/correlation
+	FIGURES_DIR=$(FIGURES_DIR)/correlation FIGURES_MODE=func FIGURES_CORNER=slow FIGURES_PARTS=endpoints \
+	  $(FIGURES_RUN) > $(FIGURES_DIR)/correlation/figures_func_slow.log 2>&1
+	FIGURES_DIR=$(FIGURES_DIR)/correlation FIGURES_MODE=func FIGURES_CORNER=fast FIGURES_PARTS=endpoints \
+	  $(FIGURES_RUN) > $(FIGURES_DIR)/correlation/figures_func_fast.log 2>&1
+	python3 flow/correlation.py --database $(BUILD)/final.odb \
+	  --setup $(FIGURES_DIR)/correlation/figures_func_slow_endpoints.tsv $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
+	  --hold $(FIGURES_DIR)/correlation/figures_func_fast_endpoints.tsv $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv \
+	  > $(FIGURES_DIR)/correlation.rpt
+	@cat $(FIGURES_DIR)/correlation.rpt
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -279,11 +364,12 @@ SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
+	$(MAKE) views
 	status=0; \
 	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim || status=1; \
-	  $(MAKE) views || status=1; \
+	  $(MAKE) -k figures fill-exposure correlation || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
 	  exit $$status
 
@@ -382,6 +468,6 @@ ci: test
 	$(MAKE) views
 	$(MAKE) NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim
 	$(MAKE) NETLIST_STAGE=final equiv
-	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl \
+	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl,rebuilt \
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).equiv
 	$(MAKE) early

@@ -199,6 +199,10 @@ export ROUTED_CAP_MARGIN   = 12
 # fast one
 export CHECK_CAP_SCALE = slow 1.12 fast 0.88
 
+# Wire capacitance that the chip's metal fill is estimated to add, on top of
+# each corner's scale, in the timing of the fill exposure
+export FILL_CAP_FACTORS = 1.10 1.15
+
 export ANTENNA_CELL   = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 

@@ -5,10 +5,14 @@
 include = "signoff/hepatica_bev.limits.toml"
 design  = "design.json"
 
+# Another build folder can be judged with -D build=FOLDER
+[vars]
+build = "build/hepatica_bev"
+
 [files]
-synth = "build/hepatica_bev/synth.v"
-def   = "build/hepatica_bev/final.def"
-gds   = "build/hepatica_bev/final.gds"
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -95,3 +99,26 @@ what   = "unread_input"
 names  = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
 reason = "the slave serves 32-bit transfers only, so the byte lanes of the address are not decoded; burst type and protection carry nothing that it uses, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which a zero-wait slave answers alike (AHB-Lite allows a slave to ignore them)"
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hepatica_bev.lef"
+built     = "$build/views/hepatica_bev.lef"
+
+[[rebuilt]]
+committed = "views/hepatica_bev_slow.lib"
+built     = "$build/views/hepatica_bev_slow.lib"
+
+[[rebuilt]]
+committed = "views/hepatica_bev_fast.lib"
+built     = "$build/views/hepatica_bev_fast.lib"
+
+[[rebuilt]]
+committed = "views/hepatica_bev_func.sdc"
+built     = "$build/views/hepatica_bev_func.sdc"
+
+[[rebuilt]]
+committed = "views/hepatica_bev_shift.sdc"
+built     = "$build/views/hepatica_bev_shift.sdc"
