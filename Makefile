@@ -308,7 +308,8 @@ runs/$(DESIGN_NAME)_routed.png: $(BUILD)/final.odb flow/picture.tcl
 # corner of the routed block.
 FIGURES_DIR      ?= $(BUILD)/reports
 FIGURES_RUN       = $(PNR_RUN) flow/figures.tcl
-SIGNOFF_TIMING   ?= build/signoff/$(DESIGN_NAME)/timing/func
+SIGNOFF_OUT      ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_TIMING    = $(SIGNOFF_OUT)/timing/func
 
 .PHONY: figures fill-exposure correlation
 
@@ -336,14 +337,14 @@ fill-exposure: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl
 	  > $(FIGURES_DIR)/fill_exposure.rpt
 	@cat $(FIGURES_DIR)/fill_exposure.rpt
 
-# The sign-off reports must be newer than the routed database (make signoff).
+# Sign-off must have timed the same routed layout (make signoff).
 correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correlation.py
 	mkdir -p $(FIGURES_DIR)/correlation
 	FIGURES_DIR=$(FIGURES_DIR)/correlation FIGURES_MODE=func FIGURES_CORNER=slow FIGURES_PARTS=endpoints \
 	  $(FIGURES_RUN) > $(FIGURES_DIR)/correlation/figures_func_slow.log 2>&1
 	FIGURES_DIR=$(FIGURES_DIR)/correlation FIGURES_MODE=func FIGURES_CORNER=fast FIGURES_PARTS=endpoints \
 	  $(FIGURES_RUN) > $(FIGURES_DIR)/correlation/figures_func_fast.log 2>&1
-	python3 flow/correlation.py --database $(BUILD)/final.odb \
+	python3 flow/correlation.py --layout $(BUILD)/final.def $(SIGNOFF_OUT)/layout/final.def \
 	  --setup $(FIGURES_DIR)/correlation/figures_func_slow_endpoints.tsv $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
 	  --hold $(FIGURES_DIR)/correlation/figures_func_fast_endpoints.tsv $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv \
 	  > $(FIGURES_DIR)/correlation.rpt

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import hashlib
 import os
 import statistics
 import sys
@@ -51,9 +52,12 @@ def read_signoff(path, side):
     return worst
 
 
-def compare(check, flow_path, signoff_path, database):
-    if os.path.getmtime(signoff_path) < os.path.getmtime(database):
-        sys.exit(f"{signoff_path} is older than {database}: run the sign-off timing again")
+def digest(path):
+    with open(path, "rb") as source:
+        return hashlib.file_digest(source, "sha256").hexdigest()
+
+
+def compare(check, flow_path, signoff_path):
     flow = read_flow(flow_path, check)
     signoff = read_signoff(signoff_path, CHECK_SIDE[check])
 
@@ -84,16 +88,19 @@ def compare(check, flow_path, signoff_path, database):
 
 def main():
     parser = argparse.ArgumentParser(description="Flow slack against sign-off slack at the worst endpoints")
-    parser.add_argument("--database", required=True, help="routed database that both timed")
+    parser.add_argument("--layout", nargs=2, metavar=("FLOW_DEF", "SIGNOFF_DEF"), required=True,
+                        help="routed DEF of the build, and the copy that sign-off timed")
     parser.add_argument("--setup", nargs=2, metavar=("FLOW_TSV", "SIGNOFF_TSV"), required=True)
     parser.add_argument("--hold", nargs=2, metavar=("FLOW_TSV", "SIGNOFF_TSV"), required=True)
     arguments = parser.parse_args()
 
+    if digest(arguments.layout[0]) != digest(arguments.layout[1]):
+        sys.exit(f"{arguments.layout[1]} differs from {arguments.layout[0]}: run the sign-off timing again")
     print("Difference is flow slack less sign-off slack, so a negative one is the flow's pessimism.")
     print()
     for check in ("setup", "hold"):
         flow_path, signoff_path = getattr(arguments, check)
-        print("\n".join(compare(check, flow_path, signoff_path, arguments.database)))
+        print("\n".join(compare(check, flow_path, signoff_path)))
 
 
 if __name__ == "__main__":
