@@ -184,11 +184,11 @@ export RESET_TREE_AIM   = 4.6
 # to pin access and the Metal1 rails' vias.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
-# Margins of the repair on routed wires. Sign-off extracts setup at the
-# maximum RC, and read a wire-heavy path into an evidence SRAM 0.72 ns later
-# than the flow's nominal extraction, so setup keeps 0.8 ns in hand. Hold is
-# read at the minimum RC.
-export ROUTED_SETUP_MARGIN = 0.8
+# Margins of the repair on routed wires, derived in the specification from
+# the flow's slack against sign-off's and from the timing with the chip's
+# metal fill. Setup keeps 1.0 ns in hand for the fill on wire-heavy paths
+# into the evidence buffers. Hold is read at the minimum RC.
+export ROUTED_SETUP_MARGIN = 1.0
 export ROUTED_HOLD_MARGIN  = 0.05
 # Sign-off reads 12% more wire capacitance at the slow corner than the
 # nominal rules, so the routed repair keeps 12% of each load limit in hand.
