@@ -183,3 +183,59 @@ Hepatica-BEV Specification and in the model. They are listed below.
      - serious
      - The sums are kept per camera pair and per camera, not per slot.
      - model unit test, gains (T_MAIN has both slot orders in one overlap)
+
+3 Implementation findings
+=========================
+
+The cases below were found while the block was implemented and closed. Each
+is listed with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - I1
+     - The 327 register copies that the layout adds for fanout shared their
+       original's scan input and were on no chain. A stuck-at fault on a
+       copy's data input, or in logic that only a copy captures, could not
+       be observed, and a tester's pattern tools would have to model each
+       copy as a flop without scan.
+     - serious
+     - The chains are stitched again by place after cloning, over every scan
+       flop with the copies included.
+     - scan shift simulation of the routed netlist (``make scan-sim``), and
+       its failing case with one copy taken off its chain (``make
+       test-scan-sim``)
+   * - I2
+     - In run route-5 sign-off read setup on a wire-heavy path into an
+       evidence SRAM 0.72 ns later than the flow, because the flow extracted
+       every via at a thousandth of its resistance.
+     - serious
+     - The via resistances of the technology LEF are put back after the
+       platform's RC script, and the repair margins are derived from the
+       measured difference of flow and sign-off.
+     - correlation of the ten worst setup and hold endpoints (``make
+       correlation``), table in the Hepatica-BEV Specification, section 18
+   * - I3
+     - The block carries no metal fill, and the chip's fill step will add
+       wire capacitance that the block's timing does not include. A
+       wire-heavy path that meets timing without fill can fail with it.
+     - moderate
+     - The routed repair keeps setup margin for the estimated fill
+       capacitance, and the figures are given to the chip team.
+     - timing with the wire capacitance raised by 10% and 15% at both
+       corners (``make fill-exposure``), in the Hepatica-BEV Integration
+       Notes, section 10
+   * - I4
+     - Views handed to the chip that differ from the signed-off layout give
+       the chip wrong timing or pins without any check failing.
+     - serious
+     - The LEF, the Liberty models and the constraints of both modes are
+       committed in ``views/`` and rebuilt with the layout.
+     - sign-off's rebuilt check, which holds each committed view equal to
+       the one built in the same run
