@@ -115,7 +115,7 @@ clone: $(BUILD)/3_4_cloned.odb
 
 REPAIR_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
                   REPAIR_MAX_SLEW STAGE_REGISTERS STAGE_DELAY_AIM RESET_SYNC_FLOPS RESET_TREE_AIM
-CTS_SETTINGS    = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ROOT_BUFFER $(REPAIR_SETTINGS) PNR_EXE
+CTS_SETTINGS    = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_ROOT_BUFFER $(REPAIR_SETTINGS) PNR_EXE
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_4_cloned.odb FORCE
 	$(call stamp,$(BUILD)/3_4_cloned.odb $(FLOW_COMMON) flow/cts.tcl flow/repair_aims.tcl,$(CTS_SETTINGS))
@@ -148,7 +148,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb $(ROUTE_COMMON) flow/eco.tcl flow/scale_spef.tcl,CHECK_CAP_SCALE \
+	$(call stamp,$(BUILD)/5_2_route.odb $(ROUTE_COMMON) flow/eco.tcl flow/scale_spef.tcl,CHECK_CAP_SCALE FILL_CAP_FACTORS \
 	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp

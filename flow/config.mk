@@ -146,6 +146,9 @@ export CLONE_INVERTER = sg13g2_inv_2
 # around the mean arrival.
 export CTS_CLUSTER_SIZE   = 8
 export CTS_MAX_SKEW       = 0.15
+# Sign-off holds every register clock pin to 150 ps at the typical corner,
+# so the tree aims at the same figure at the slow one, where edges are slower.
+export CTS_MAX_SINK_SLEW  = 0.15
 export CTS_ROOT_BUFFER    = sg13g2_buf_8
 
 # Repair margins after the tree. Hold into the SRAMs lost 0.11 ns between

@@ -17,7 +17,8 @@ estimate_parasitics -placement
 # of core_clk, so that an SRAM is clocked with the flops at its pins.
 clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -max_skew             $::env(CTS_MAX_SKEW)
+  -max_skew             $::env(CTS_MAX_SKEW) \
+  -max_sink_slew        $::env(CTS_MAX_SINK_SLEW)
 
 # A clock with ten registers or fewer can be left without a tree. Its port
 # then drives the registers directly, which sign-off does not accept, so such
