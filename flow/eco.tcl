@@ -41,6 +41,7 @@ proc report_stage {name} {
 
 read_corner_parasitics 5_3_eco_before
 report_stage 5_3_eco_before
+set latest 5_3_eco_before
 
 # ------------------------------------------------------------------------------
 # Repair and routing of the changed nets
@@ -57,9 +58,48 @@ if {[limit_violations] > 0} {
     -top_routing_layer    $::env(MAX_ROUTING_LAYER)
   read_corner_parasitics 5_3_eco_after
   report_stage 5_3_eco_after
+  set latest 5_3_eco_after
   if {[limit_violations] > 0} {
     error "[limit_violations] load, slew or fanout violations remain after the repair"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Setup with the chip's metal fill
+# ------------------------------------------------------------------------------
+
+# The chip fills over the block, which adds wire capacitance that no
+# extraction here includes. Paths that fail at the slow corner with the
+# largest estimate of it are repaired, and the changed nets routed again.
+proc read_fill_parasitics {name} {
+  set scale [expr {[dict get $::env(CHECK_CAP_SCALE) slow] * [lindex [lsort -real $::env(FILL_CAP_FACTORS)] end]}]
+  scale_spef $::reports/$name.spef $::reports/${name}_fill.spef $scale
+  read_spef -corner slow $::reports/${name}_fill.spef
+}
+
+read_fill_parasitics $latest
+puts "Setup with fill before repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+if {[sta::worst_slack_cmd max] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc          $reports/5_3_eco_fill_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER)
+  read_corner_parasitics 5_3_eco_fill
+  report_stage 5_3_eco_fill
+  if {[limit_violations] > 0} {
+    error "[limit_violations] load, slew or fanout violations after the repair for fill"
+  }
+  read_fill_parasitics 5_3_eco_fill
+  puts "Setup with fill after repair:"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
 }
 
 check_antennas -report_file $reports/5_3_antennas.rpt
