@@ -19,6 +19,12 @@ and registers are specified in the Hepatica-BEV Interface and the function in
 the Hepatica-BEV Specification. These notes cover what the chip must provide
 and what it receives.
 
+At 4 lanes the block delivers 127.556 M cells/s when the fetch engine keeps
+pace, measured by the testbench over the 24,576 cells of bench run
+``workload`` in the sign-off run of run route-9. The latency from the return
+beat that holds a cell's last sample to the cell's output is 9 core_clk
+cycles, 70.6 ns, at every cell of every bench run.
+
 2 Clocks and resets
 ===================
 
@@ -52,6 +58,55 @@ Display compositor, lane fitter                        3.5 ns
 AHB                                5.0 ns of 10 ns     5.0 ns of 10 ns
 All ports in scan shift            25% of 40 ns        25% of 40 ns
 =================================  ==================  ======================
+
+The clock trees are built inside the block from ``core_clk`` and ``hclk``.
+Their insertion delay from the clock pin, measured on the routed block of run
+route-9 with parasitics scaled to each corner's RC, is given in the following
+table. The chip's tree can balance its other sinks to the mean figures.
+
+========  ================  =====  ======================  ======================
+Clock     Sinks             Count  Slow, min/mean/max, ns  Fast, min/mean/max, ns
+========  ================  =====  ======================  ======================
+core_clk  registers         14667  1.471 / 1.564 / 1.832   0.671 / 0.718 / 0.831
+core_clk  SRAM clock pins      14  1.487 / 1.540 / 1.607   0.668 / 0.708 / 0.784
+hclk      registers            95  0.516 / 0.522 / 0.526   0.210 / 0.219 / 0.224
+========  ================  =====  ======================  ======================
+
+The skew over the core_clk registers is 0.361 ns at the slow corner and
+0.159 ns at the fast one, and over the hclk registers 0.010 and 0.014 ns. The
+port budgets above are taken from the clock's arrival at the registers, at
+its mean, so the chip's clock at the block's pins must arrive the mean
+insertion delay ahead of the chip's own registers for the budgets to hold.
+
+The slack left at each interface in run route-9 is given below for the
+functional mode, at the slow corner (setup) and the fast corner (hold). Each
+figure is the worst of the group's ports.
+
+===================  =======  =====  =======  =========  ========  ================
+Interface            Dir      Ports  Budget   Setup, ns  Hold, ns  Worst port
+===================  =======  =====  =======  =========  ========  ================
+Fetch request ready  in           1  3.1 ns   0.971      0.314     ``fe_req_ready``
+Fetch request        out        193  3.1 ns   3.076      0.136     ``fe_req_data``
+Fetch return         in         961  3.1 ns   1.050      0.130     ``fe_ret_valid``
+BEV stream           out         33  3.5 ns   1.516      0.282     ``bev_data[15]``
+Evidence             out         76  3.5 ns   3.074      0.099     ``ev_data``
+AHB                  in          63  5.0 ns   2.323      0.179     ``haddr[8]``
+AHB                  out         34  5.0 ns   3.501      0.209     ``hrdata``
+``irq``              out          1  5.0 ns   3.958      0.204     ``irq``
+``hresetn``          in           1  5.0 ns   1.016      0.339     ``hresetn``
+Scan, core_clk       in          16  1.96 ns  3.364      0.158     ``scan_in``
+Scan, core_clk       out         16  1.96 ns  2.793      0.226     ``scan_out``
+Scan, hclk           in, out      2  2.5 ns   5.169      0.515     ``scan_in[16]``
+===================  =======  =====  =======  =========  ========  ================
+
+In scan shift every port has a budget of 10 ns of the 40 ns period, and the
+setup slack is at least 25.9 ns at every interface. Hold in shift is that of
+the functional mode, since the clock edges are the same. ``core_rst_n`` has no
+budget and is bounded by a maximum delay of one core_clk period to every
+reset pin. That bound leaves 4.088 ns in the functional mode and 0.212 ns in
+scan shift at the slow corner, where the reset reaches every flop directly
+through the bypass. ``scan_en`` and ``test_mode`` are held constant in each
+mode. The figures are written by ``make figures``.
 
 3 Fetch engine
 ==============
@@ -150,17 +205,28 @@ shift    1         1            both at 25 MHz
 
 With ``test_mode`` high the reset synchronizers are bypassed, so both resets
 act directly from the ports. The memories are not written while ``scan_en`` is
-high. The scan ports are on the south edge. The core_clk chains hold 896 or 897
-flops each and the hclk chain 95 (run route-5). The 327 register copies that
-the layout adds for fanout are not on the chains, so scan neither loads nor
-observes them.
+high. The scan ports are on the south edge. Every scan flop of the routed
+netlist is on a chain, the 327 register copies that the layout adds for
+fanout included. The chains are listed below (run route-9).
+
+===========  =========  ============  =================================
+Chains       Clock      Flops each    Ends
+===========  =========  ============  =================================
+0 to 15      core_clk   916 or 917    ``scan_in[0..15]``,
+                                      ``scan_out[0..15]``
+16           hclk       95            ``scan_in[16]``, ``scan_out[16]``
+===========  =========  ============  =================================
+
+A full load takes 917 shift cycles. No chain is inverted, and no chain ends
+on the first stage of a synchronizer.
 
 8 Supplies
 ==========
 
 The block has one supply domain, VDD and VSS, with no power switch. Its
 supply pins are the horizontal VDD and VSS straps on TopMetal2, which cover
-the whole block, and the chip's straps must land on them. The macros'
+the whole block. Each strap is 3.0 um wide, and the straps of one net repeat
+at a pitch of 60 um. The chip's straps must land on them. The macros'
 ``VDDARRAY!`` is connected to VDD inside the block. The static IR drop inside
 the block, measured from its TopMetal2 straps, is held to 3% of the supply on
 each rail. The chip's own drop down to those straps adds to it and must be
@@ -170,29 +236,106 @@ budgeted at the chip level.
 ================
 
 The views below are produced by ``make views`` from the routed database, in
-``build/hepatica_bev/views``. They are not committed. Each Liberty model is
-written in a session that loads only its own corner, with the parasitics
-scaled to that corner's RC and without the driving cell that the block's
-constraints put on its inputs.
+``build/hepatica_bev/views``. The abstract, the two timing models and the
+constraints of both modes are also committed in ``views/``, and the sign-off
+run holds each committed view equal to the one it has just built. Each
+Liberty model is written in a session that loads only its own corner, with
+the parasitics scaled to that corner's RC and without the driving cell that
+the block's constraints put on its inputs. The GDS, the netlist and the SPEF
+are rebuilt, not committed.
 
-=========================  ============================================================
-View                       Content
-=========================  ============================================================
-``final.gds``              layout merged with the kit's cells and macros
-``hepatica_bev.lef``       abstract with outline and pins, every layer obstructed over
-                           the outline, supply pins on the TopMetal2 straps
-``hepatica_bev_slow.lib``  Liberty timing model at 1.08 V, 125 C, maximum RC,
-                           functional mode
-``hepatica_bev_fast.lib``  Liberty timing model at 1.32 V, -40 C, minimum RC,
-                           functional mode
-``final.v``                routed Verilog netlist with the scan chains and macros,
-                           without fill cells
-``final.spef``             extracted parasitics at nominal RC, and at the corners'
-                           RC in ``final_slow.spef`` and ``final_fast.spef``
-``hepatica_bev.sdc``       functional-mode constraints as the layout reads them
-=========================  ============================================================
+===============================  ============================================================
+View                             Content
+===============================  ============================================================
+``hepatica_bev.gds``             layout merged with the kit's cells and macros
+``hepatica_bev.lef``             abstract with outline and pins, every layer obstructed over
+                                 the outline, supply pins on the TopMetal2 straps
+``hepatica_bev_slow.lib``        Liberty timing model at 1.08 V, 125 C, maximum RC,
+                                 functional mode
+``hepatica_bev_fast.lib``        Liberty timing model at 1.32 V, -40 C, minimum RC,
+                                 functional mode
+``hepatica_bev_func.sdc``        functional-mode constraints as the layout reads them
+``hepatica_bev_shift.sdc``       scan shift constraints as the layout reads them
+``hepatica_bev.v``               routed Verilog netlist with the scan chains and macros,
+                                 without fill cells
+``hepatica_bev.spef``            extracted parasitics at nominal RC, and at the corners'
+                                 RC in ``hepatica_bev_slow.spef`` and
+                                 ``hepatica_bev_fast.spef``
+``hepatica_bev_stage_balance``   worst register-to-register delay of each pipeline stage
+``.rpt``                         after routing
+``hepatica_bev_fanout.rpt``      sinks of the span registers, widest first
+===============================  ============================================================
 
 The models leave out path exceptions that name a ``-through`` or ``-to``
-point, so they may be slightly tighter than the block. The shift-mode
-constraints are ``constraints/shift.sdc`` of the repository. The area,
-timing, power and chain figures of run route-5 are in the README.
+point, so they may be slightly tighter than the block. The constraints name a
+register clock pin of this layout as the reference of the port budgets, so
+they belong to this database only.
+
+The stage-balance report of run route-9 is summarized below, at the slow
+corner with routed parasitics. The spread is held to 1.96 ns, 25% of the
+period.
+
+=====  ========  =====  =========
+Stage  Ends at   Flops  Delay, ns
+=====  ========  =====  =========
+S1     R1         1104  4.414
+S2     R2          480  4.402
+S3     R3          552  3.928
+S4     R4          528  4.494
+S5     R5          864  4.753
+S6     R6          240  4.984
+S7     R7          276  4.049
+S8     R8          120  4.123
+S9     R9           30  4.694
+=====  ========  =====  =========
+
+The spread is 1.057 ns and the longest stage 4.984 ns. The fanout report of
+the same run counts 6,524 registers in the span from R0 to R9, 327 of them
+copies, against a limit of 32 sinks each. The widest are listed below.
+
+====================================================  ===========  =====
+Registers                                             Count        Sinks
+====================================================  ===========  =====
+``u_weights.head`` copies and ``u_reduce.bev_sof``    7            25
+``u_weights.head`` and ``u_reduce.bev_valid`` copies  13           24
+All others                                            6,504        23 or fewer
+====================================================  ===========  =====
+
+10 Metal fill
+=============
+
+The block carries no metal or active fill. Its layers are below the kit's
+minimum density, so the chip's fill step must fill over the block. The
+densities of the routed block (run density-2) and the minimum of each layer
+are given below.
+
+==========  =========  =========
+Layer       Density    Minimum
+==========  =========  =========
+@DENSITY@
+==========  =========  =========
+
+The fill adds wire capacitance that the block's timing and views do not
+include. Floating fill at these densities commonly adds 10% to 15% to the
+capacitance of signal wires. This is an estimate, not a figure of the kit's
+fill. The routed block of run route-9 was timed with the wire capacitance
+raised by 10% and by 15% on top of each corner's RC (``make fill-exposure``),
+with the results below.
+
+======  ========  ==================  =================
+Corner  Case      Setup, ns           Hold, ns
+======  ========  ==================  =================
+slow    no fill   0.633               0.300
+slow    +10%      0.257               0.300
+slow    +15%      0.061               0.300
+fast    no fill   2.087               0.099
+fast    +10%      2.075               0.098
+fast    +15%      2.069               0.097
+======  ========  ==================  =================
+
+The slack covers the estimate at both corners. The worst setup path with fill
+runs from ``u_evidence.cell_index`` to the evidence queue registers, where
+the margin shrinks by 0.57 ns at +15%, so fill denser than estimated over the
+evidence column can take the block below zero. The chip's fill step should
+keep its shapes at the kit's minimum density over the block, and the block
+should be timed again with the chip's extracted fill.
