@@ -67,13 +67,13 @@ table. The chip's tree can balance its other sinks to the mean figures.
 ========  ================  =====  ======================  ======================
 Clock     Sinks             Count  Slow, min/mean/max, ns  Fast, min/mean/max, ns
 ========  ================  =====  ======================  ======================
-core_clk  registers         14667  1.471 / 1.564 / 1.832   0.671 / 0.718 / 0.831
-core_clk  SRAM clock pins      14  1.487 / 1.540 / 1.607   0.668 / 0.708 / 0.784
-hclk      registers            95  0.516 / 0.522 / 0.526   0.210 / 0.219 / 0.224
+core_clk  registers         14667  1.843 / 1.940 / 2.213   0.812 / 0.850 / 1.026
+core_clk  SRAM clock pins      14  1.883 / 1.924 / 1.985   0.822 / 0.845 / 0.891
+hclk      registers            95  0.547 / 0.549 / 0.551   0.224 / 0.227 / 0.229
 ========  ================  =====  ======================  ======================
 
-The skew over the core_clk registers is 0.361 ns at the slow corner and
-0.159 ns at the fast one, and over the hclk registers 0.010 and 0.014 ns. The
+The skew over the core_clk registers is 0.370 ns at the slow corner and
+0.214 ns at the fast one, and over the hclk registers 0.004 and 0.005 ns. The
 port budgets above are taken from the clock's arrival at the registers, at
 its mean, so the chip's clock at the block's pins must arrive the mean
 insertion delay ahead of the chip's own registers for the budgets to hold.
@@ -85,25 +85,25 @@ figure is the worst of the group's ports.
 ===================  =======  =====  =======  =========  ========  ================
 Interface            Dir      Ports  Budget   Setup, ns  Hold, ns  Worst port
 ===================  =======  =====  =======  =========  ========  ================
-Fetch request ready  in           1  3.1 ns   0.971      0.314     ``fe_req_ready``
-Fetch request        out        193  3.1 ns   3.076      0.136     ``fe_req_data``
-Fetch return         in         961  3.1 ns   1.050      0.130     ``fe_ret_valid``
-BEV stream           out         33  3.5 ns   1.516      0.282     ``bev_data[15]``
-Evidence             out         76  3.5 ns   3.074      0.099     ``ev_data``
-AHB                  in          63  5.0 ns   2.323      0.179     ``haddr[8]``
-AHB                  out         34  5.0 ns   3.501      0.209     ``hrdata``
-``irq``              out          1  5.0 ns   3.958      0.204     ``irq``
-``hresetn``          in           1  5.0 ns   1.016      0.339     ``hresetn``
-Scan, core_clk       in          16  1.96 ns  3.364      0.158     ``scan_in``
-Scan, core_clk       out         16  1.96 ns  2.793      0.226     ``scan_out``
-Scan, hclk           in, out      2  2.5 ns   5.169      0.515     ``scan_in[16]``
+Fetch request ready  in           1  3.1 ns   0.865      0.307     ``fe_req_ready``
+Fetch request        out        193  3.1 ns   2.993      0.106     ``fe_req_data``
+Fetch return         in         961  3.1 ns   0.793      0.123     ``fe_ret_valid``
+BEV stream           out         33  3.5 ns   2.621      0.285     ``bev_data``
+Evidence             out         76  3.5 ns   3.029      0.127     ``ev_data``
+AHB                  in          63  5.0 ns   2.205      0.179     ``haddr[8]``
+AHB                  out         34  5.0 ns   3.521      0.201     ``hrdata``
+``irq``              out          1  5.0 ns   3.898      0.213     ``irq``
+``hresetn``          in           1  5.0 ns   0.853      0.336     ``hresetn``
+Scan, core_clk       in          16  1.96 ns  3.579      0.158     ``scan_in``
+Scan, core_clk       out         16  1.96 ns  2.617      0.268     ``scan_out``
+Scan, hclk           in, out      2  2.5 ns   5.330      0.510     ``scan_in[16]``
 ===================  =======  =====  =======  =========  ========  ================
 
 In scan shift every port has a budget of 10 ns of the 40 ns period, and the
 setup slack is at least 25.9 ns at every interface. Hold in shift is that of
 the functional mode, since the clock edges are the same. ``core_rst_n`` has no
 budget and is bounded by a maximum delay of one core_clk period to every
-reset pin. That bound leaves 4.088 ns in the functional mode and 0.212 ns in
+reset pin. That bound leaves 4.161 ns in the functional mode and 0.289 ns in
 scan shift at the slow corner, where the reset reaches every flop directly
 through the bypass. ``scan_en`` and ``test_mode`` are held constant in each
 mode. The figures are written by ``make figures``.
@@ -278,18 +278,18 @@ period.
 =====  ========  =====  =========
 Stage  Ends at   Flops  Delay, ns
 =====  ========  =====  =========
-S1     R1         1104  4.414
-S2     R2          480  4.402
-S3     R3          552  3.928
-S4     R4          528  4.494
-S5     R5          864  4.753
-S6     R6          240  4.984
-S7     R7          276  4.049
-S8     R8          120  4.123
-S9     R9           30  4.694
+S1     R1         1104  4.086
+S2     R2          480  4.417
+S3     R3          552  3.935
+S4     R4          528  4.419
+S5     R5          864  4.682
+S6     R6          240  4.801
+S7     R7          276  3.958
+S8     R8          120  4.010
+S9     R9           30  4.821
 =====  ========  =====  =========
 
-The spread is 1.057 ns and the longest stage 4.984 ns. The fanout report of
+The spread is 0.885 ns and the longest stage 4.821 ns. The fanout report of
 the same run counts 6,524 registers in the span from R0 to R9, 327 of them
 copies, against a limit of 32 sinks each. The widest are listed below.
 
@@ -304,15 +304,25 @@ All others                                            6,504        23 or fewer
 10 Metal fill
 =============
 
-The block carries no metal or active fill. Its layers are below the kit's
-minimum density, so the chip's fill step must fill over the block. The
+The block carries no metal or active fill. Every layer but GatPoly is below
+the kit's minimum density, so the chip's fill step must fill over the block
+and bring each layer from Activ to TopMetal2 up to its minimum, with Metal2
+to Metal5 needing about twice their present metal. The
 densities of the routed block (run density-2) and the minimum of each layer
 are given below.
 
 ==========  =========  =========
 Layer       Density    Minimum
 ==========  =========  =========
-@DENSITY@
+Activ       33.95%     35%
+GatPoly     19.60%     15%
+Metal1      30.46%     35%
+Metal2      17.54%     35%
+Metal3      22.13%     35%
+Metal4      19.46%     35%
+Metal5      13.55%     35%
+TopMetal1   9.76%      25%
+TopMetal2   9.84%      25%
 ==========  =========  =========
 
 The fill adds wire capacitance that the block's timing and views do not
@@ -325,17 +335,19 @@ with the results below.
 ======  ========  ==================  =================
 Corner  Case      Setup, ns           Hold, ns
 ======  ========  ==================  =================
-slow    no fill   0.633               0.300
-slow    +10%      0.257               0.300
-slow    +15%      0.061               0.300
-fast    no fill   2.087               0.099
-fast    +10%      2.075               0.098
-fast    +15%      2.069               0.097
+slow    no fill   0.603               0.309
+slow    +10%      0.206               0.295
+slow    +15%      0.008               0.288
+fast    no fill   2.034               0.059
+fast    +10%      2.020               0.050
+fast    +15%      2.013               0.046
 ======  ========  ==================  =================
 
-The slack covers the estimate at both corners. The worst setup path with fill
-runs from ``u_evidence.cell_index`` to the evidence queue registers, where
-the margin shrinks by 0.57 ns at +15%, so fill denser than estimated over the
-evidence column can take the block below zero. The chip's fill step should
-keep its shapes at the kit's minimum density over the block, and the block
-should be timed again with the chip's extracted fill.
+The slack covers the estimate at both corners, because the routed ECO stage
+repairs the paths that fail at the slow corner with 15% more wire
+capacitance. The worst setup path with fill runs from ``u_evidence.row_phys``
+to the evidence queue registers, where the margin shrinks by 0.60 ns at
++15%, so fill denser than estimated over the evidence column can take the
+block below zero. The chip's fill step should keep its shapes at the kit's
+minimum density over the block, and the block should be timed again with the
+chip's extracted fill.

@@ -782,6 +782,34 @@ The paths from ``fe_ret_valid`` to the FIFO address pins and from
 ``fe_req_ready`` to the FIFO write enable are the tightest input paths,
 because they end at macro pins in the south row.
 
+The repair on routed wires keeps the margins below. They are derived from
+the difference between the flow's timing and sign-off's at the ten worst
+endpoints of run route-9 (``make correlation``), functional mode, setup at
+the slow corner and hold at the fast one. A negative difference means the
+flow reads less slack than sign-off.
+
+=====  ===============================  ==================  ==================
+Check  Endpoints                        Flow less sign-off  Mean
+=====  ===============================  ==================  ==================
+Setup  evidence queue and cell index,   -0.056 to -0.159    -0.096 ns
+       gain sums and multiplier         ns
+Hold   scan inputs of evidence, lane    -0.058 to +0.003    -0.016 ns
+       and gain registers, fetch        ns
+       request outputs
+=====  ===============================  ==================  ==================
+
+The flow reads setup 0.06 to 0.16 ns below sign-off, so the routed repair
+needs no setup margin for correlation. It keeps 1.0 ns for the chip's metal
+fill, which costs the worst wire-heavy path into the evidence queue 0.60 ns
+at 15% more wire capacitance, and the routed ECO stage then repairs what
+still fails at the slow corner with that capacitance. Raising the margin
+from 0.8 ns to 1.0 ns cost 131 cells and 2,388 um2 of cell area. The flow
+reads hold within 0.003 ns of sign-off on register inputs and 0.058 ns
+below it on output ports, and fill takes up to 0.013 ns of hold at the fast
+corner, so the routed hold margin of 0.05 ns covers both. The hold repair
+before routing keeps 0.1 ns, and 0.15 ns more into the SRAMs, for the
+routing that follows.
+
 19 Verification
 ===============
 
