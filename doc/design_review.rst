@@ -78,7 +78,7 @@ is marked pending.
        folded in and no subtraction, split at the level that balances the two
        stages. Cut points come from the first synthesis, with a target spread
        of 1.5 ns.
-     - placement run; routing run route-6 (spread 0.975 ns)
+     - placement run; routing run route-9 (spread 0.885 ns)
    * - R6
      - Three lanes were refused although the range is 2 to 4, yet 3 lanes
        (about 88,000 cells, 95.6 M cells/s) is the natural step down if 4 lanes
@@ -123,7 +123,7 @@ is marked pending.
        and stage valids.
      - minor
      - Synthesis keeps the copies.
-     - routing run route-6 (fanout report, widest span register 28 sinks)
+     - routing run route-9 (fanout report, widest span register 25 sinks)
    * - R12
      - The two-port macro's read access of 5.25 ns holds only at the lightest
        load, and realistic loads give 5.3 to 5.4 ns.

@@ -743,13 +743,13 @@ are expected to take about 0.9 ns of the 2.1 ns stage margin, which leaves
 about 1.2 ns (estimate).
 
 The cell count and the core size were estimates before the first synthesis.
-The measured figures are those of run route-6.
+The measured figures are those of run route-9.
 
 =======================  =============================  ==================
 Figure                   Estimate                       Measured
 =======================  =============================  ==================
 Standard cells, 4 lanes  110,000 (88,000 at 3 lanes,    96,283 synthesized,
-                         66,000 at 2 lanes)             113,863 routed
+                         66,000 at 2 lanes)             114,682 routed
 Standard-cell area       2.0 mm2                        1.65 mm2 with scan
                                                         flops, 1.88 mm2
                                                         routed

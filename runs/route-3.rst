@@ -58,7 +58,7 @@ Slacks up to the clock tree stage are on estimated wires, global routing on
 its routes, and the final column on extracted wires with the nominal rules.
 
 ==============================  =========  =========  =========  =========  =========
-Figure                          Placed     Cloned     Clock tree Global     Routed
+Figure                          Placed     Cloned     Tree       Global     Routed
 ==============================  =========  =========  =========  =========  =========
 Setup WNS, slow (ns)            1.106      0.246      0.237      0.489      0.514
 Setup TNS, slow (ns)            0.000      0.000      0.000      0.000      0.000

@@ -27,14 +27,17 @@ route-4    GDS, sign-off slack and electrical  0.832     0.000   0.108     0    
 route-5    GDS, whole sign-off run             0.874     0.000   0.091     0         0      3,277,625 (80.4%)
 route-6    GDS, whole sign-off run, PASS       0.821     0.000   0.074     0         0      3,269,542 (80.2%)
 route-7    GDS, whole sign-off run, PASS       0.821     0.000   0.074     0         0      3,269,542 (80.2%)
+route-9    GDS, whole sign-off run, PASS       0.827     0.000   0.047     0         0      3,271,075 (80.2%)
+release-1  GDS, whole run with release bars     0.827     0.000   0.047     0         0      3,271,075 (80.2%)
 =========  ==================================  ========  ======  ========  ========  =====  ==================
 
 Trials in a scratch folder between these runs are not listed, except where a
 record names them.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (run
-route-7, equal to those of run route-6). The sign-off command writes it with
+``signoff.csv`` holds the figures of the last whole sign-off run with
+``--record`` (run route-9). The sign-off command writes it with
 ``--record`` and compares each later whole run against it.
 
-Run density-1 measured the layer densities of the GDS of run route-7 with the
-kit's deck (``density-1.rst``). It is not a layout run and has no row above.
+Runs density-1 and density-2 measured the layer densities of the GDS of runs
+route-7 and route-9 with the kit's deck (``density-1.rst``,
+``density-2.rst``). They are not layout runs and have no row above.
