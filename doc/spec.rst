@@ -798,6 +798,38 @@ Hold   scan inputs of evidence, lane    -0.058 to +0.003    -0.016 ns
        request outputs
 =====  ===============================  ==================  ==================
 
+The ten endpoints of each check are listed below, setup first.
+
+============================================  ========  ============  ==============
+Endpoint                                      Flow, ns  Sign-off, ns  Difference, ns
+============================================  ========  ============  ==============
+``u_evidence.queue_word[1][51]$_DFFE_PP_/D``  0.603     0.703         -0.099
+``u_evidence.queue_word[0][51]$_DFFE_PP_/D``  0.654     0.751         -0.097
+``u_evidence.c1_old[0]$_DFFE_PP_/D``          0.681     0.737         -0.056
+``u_evidence.c1_old[3]$_DFFE_PP_/D``          0.682     0.742         -0.060
+``u_evidence.queue_word[1][50]$_DFFE_PP_/D``  0.685     0.778         -0.093
+``u_evidence.cell_index[7]$_DFFE_PP0P_/D``    0.688     0.756         -0.067
+``u_gain.first_sum_q[1][0][10]$_DFF_P_/D``    0.706     0.864         -0.159
+``u_gain.multiplier[0]$_DFFE_PP0P_/D``        0.707     0.793         -0.085
+``u_gain.multiplier[3]$_DFFE_PP0P_/D``        0.721     0.806         -0.085
+``u_gain.first_sum_q[1][2][10]$_DFF_P_/D``    0.727     0.883         -0.157
+============================================  ========  ============  ==============
+
+=================================================================  ========  ============  ==============
+Endpoint                                                           Flow, ns  Sign-off, ns  Difference, ns
+=================================================================  ========  ============  ==============
+``u_evidence.g_grid[2].u_grid.rdata[60]$_DFFE_PP_/SCD``            0.059     0.056         +0.003
+``u_evidence.queue_word[1][54]$_DFFE_PP_/SCD``                     0.094     0.091         +0.002
+``lane[3].u_lane.overlap_r1$_DFF_P_/SCD``                          0.105     0.103         +0.001
+``fe_req_data[112]``                                               0.106     0.164         -0.058
+``lane[3].u_lane.row_cut[0][0][0][8]$_DFF_P_/SCD``                 0.107     0.106         +0.002
+``fe_req_data[101]``                                               0.108     0.166         -0.058
+``u_gain.g_pair[4].g_side[1].g_channel[2].sum[27]$_DFF_PP0_/SCD``  0.108     0.108         +0.000
+``lane[3].u_lane.row_cut[0][1][0][7]$_DFF_P_/SCD``                 0.109     0.109         +0.000
+``fe_req_data[165]``                                               0.109     0.167         -0.058
+``lane[3].u_lane.row_cut[1][0][0][20]$_DFF_P_/SCD``                0.109     0.108         +0.001
+=================================================================  ========  ============  ==============
+
 The flow reads setup 0.06 to 0.16 ns below sign-off, so the routed repair
 needs no setup margin for correlation. It keeps 1.0 ns for the chip's metal
 fill, which costs the worst wire-heavy path into the evidence queue 0.60 ns

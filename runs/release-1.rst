@@ -42,7 +42,25 @@ run equals that of run route-9 but the simulation time of the RTL bench
    XPROP PASS
    Merged 327 copies of 106 registers (320 copies without a reset)
 
-and the equivalence proof of the routed netlist passed after 30 s. The
+and the equivalence proof of the routed netlist passed after 30 s.
+
+``make views`` wrote the stage-balance and fanout reports beside the views.
+Their first and last lines read::
+
+   Stage  Ends     Flops  Delay/ns    Slack  Worst path
+   S1     R1        1104     4.086    3.514  u_weights.head[44]$_DFF_P__copy2/Q -> ...
+   S6     R6         240     4.801    2.799  lane[1].u_lane.product_cut[1][2][1]$_DFF_P_/Q -> ...
+   S9     R9          30     4.821    2.779  lane[0].u_lane.r8_sample[20]$_DFF_P_/Q -> ...
+   Spread 0.885 ns (limit 1.96 ns, design target 1.50 ns), longest stage 4.821 ns (design target 5.50 ns)
+   Stage balance: pass
+
+   Register                                                          Sinks
+   u_reduce.bev_sof$_DFF_PP0_                                           25
+   u_weights.head\[40\]$_DFF_P__copy1                                   25
+   6524 span registers, 327 of them copies; widest 25 sinks, 0 over the limit of 32
+   Fanout: pass
+
+The tables of both are in the Hepatica-BEV Integration Notes, section 9. The
 integration figures, the fill exposure and the correlation with sign-off
 were written again and equal those of run route-9.
 
