@@ -18,8 +18,10 @@ comma := ,
 # The checker refuses inputs in its working folder and any path through a
 # symbolic link. It therefore runs in the real build folder, with its inputs
 # and the synthesis stages one folder below, so EQUIV_DIR must be a folder of
-# the build folder itself.
-EQUIV_DIR     ?= $(BUILD)/equiv
+# the build folder itself. NETLIST_BUILD names another build folder, such as
+# the ECO's, for all of these checks.
+NETLIST_BUILD ?= $(BUILD)
+EQUIV_DIR     ?= $(NETLIST_BUILD)/equiv
 EQUIV_THREADS ?= 4
 
 # A passing proof takes a small part of this. A faulty netlist can take most
@@ -40,7 +42,7 @@ equiv: $(CHECK_NETLIST) tools/eqcheck_job.yaml tests/netlist/remove_ports.py tes
 	  -e "s|@TOP@|$(DESIGN_NAME)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	  tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
-	@cd "$$(realpath $(BUILD))" && start=$$(date +%s); \
+	@cd "$$(realpath $(NETLIST_BUILD))" && start=$$(date +%s); \
 	  $(EQUIV_EXE) --config $(notdir $(EQUIV_DIR))/job.yaml > $(notdir $(EQUIV_DIR))/run.log 2>&1; status=$$?; \
 	  grep -h "Found difference\|diagnosis:\|Verdict:" $(notdir $(EQUIV_DIR))/run.log; \
 	  echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -58,9 +60,10 @@ SIM_SEED    ?= 1
 SIM_THREADS ?= 4
 SIM_RUN      = $(SIM_EXE) sim -f tests/netlist/models.f -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED)
 
-SCAN_SIM_DIR    ?= $(BUILD)/scan_sim
-SCAN_STITCH_LOG ?= $(BUILD)/3_4_cloned.log
-XPROP_SIM_DIR   ?= $(BUILD)/xprop_sim
+SCAN_SIM_DIR    ?= $(NETLIST_BUILD)/scan_sim
+SCAN_STITCH_LOG ?= $(NETLIST_BUILD)/3_4_cloned.log
+XPROP_SIM_DIR   ?= $(NETLIST_BUILD)/xprop_sim
+XPROP_TB        ?= tests/netlist/xprop_tb.sv
 
 scan-sim: $(CHECK_NETLIST) tests/netlist/scan_chains.py tests/netlist/scan_shift_tb.sv tests/netlist/models.f
 	rm -rf $(SCAN_SIM_DIR)
@@ -75,10 +78,10 @@ scan-sim: $(CHECK_NETLIST) tests/netlist/scan_chains.py tests/netlist/scan_shift
 	    echo "simulation exit $$status, end of its log:"; tail -n 20 $(SCAN_SIM_DIR)/sim.log; exit 1; \
 	  fi
 
-xprop-sim: $(CHECK_NETLIST) tests/netlist/xprop_tb.sv tests/netlist/models.f
+xprop-sim: $(CHECK_NETLIST) $(XPROP_TB) tests/netlist/models.f
 	rm -rf $(XPROP_SIM_DIR)
 	mkdir -p $(XPROP_SIM_DIR)
-	@$(SIM_RUN) $(CHECK_NETLIST) tests/netlist/xprop_tb.sv --top xprop_tb > $(XPROP_SIM_DIR)/sim.log 2>&1; status=$$?; \
+	@$(SIM_RUN) $(CHECK_NETLIST) $(XPROP_TB) --top xprop_tb > $(XPROP_SIM_DIR)/sim.log 2>&1; status=$$?; \
 	  grep -h "CHECK FAILED\|^Read\|^Samples\|XPROP" $(XPROP_SIM_DIR)/sim.log | head -n 40; \
 	  if [ $$status -ne 0 ] || ! grep -q "^XPROP PASS" $(XPROP_SIM_DIR)/sim.log; then \
 	    echo "simulation exit $$status, end of its log:"; tail -n 20 $(XPROP_SIM_DIR)/sim.log; exit 1; \
