@@ -199,30 +199,36 @@ VIEW_FILES      = $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).spef $(DESI
 .PHONY: views-commit
 
 # The reports are written whatever their verdict, so that a block that misses
-# a target can still be handed off. A report without a verdict fails.
+# a target can still be handed off. A report without a verdict fails. The
+# recipe takes the build folder and the views folder, so the ECO's views are
+# written by the same lines.
+define write_views
+	@mkdir -p $(2)
+	rm -f $(addprefix $(2)/,$(VIEW_FILES))
+	BUILD_DIR=$(1) VIEW_CORNER=slow VIEWS_DIR=$(2) $(PNR_RUN) flow/views.tcl > $(1)/views_slow.log 2>&1
+	BUILD_DIR=$(1) VIEW_CORNER=fast VIEWS_DIR=$(2) $(PNR_RUN) flow/views.tcl > $(1)/views_fast.log 2>&1
+	BUILD_DIR=$(1) NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(1)/final_netlist.log 2>&1
+	cp $(1)/final.gds $(2)/$(DESIGN_NAME).gds
+	cp $(1)/final.v $(2)/$(DESIGN_NAME).v
+	cp $(1)/final.spef $(2)/$(DESIGN_NAME).spef
+	-BUILD_DIR=$(1) BALANCE_STAGE=final BALANCE_PARASITICS=extracted $(PNR_RUN) flow/stage_balance.tcl \
+	  > $(1)/views_stage_balance.log 2>&1
+	sed -n '/^Stage/,$$p' $(1)/views_stage_balance.log > $(2)/$(DESIGN_NAME)_stage_balance.rpt
+	-BUILD_DIR=$(1) FANOUT_STAGE=final $(PNR_RUN) flow/fanout.tcl > $(1)/views_fanout.log 2>&1
+	sed -n '/^Register/,$$p' $(1)/views_fanout.log > $(2)/$(DESIGN_NAME)_fanout.rpt
+	@for view in $(VIEW_FILES); do \
+	  test -s $(2)/$$view || { echo "missing view: $$view"; exit 1; }; done
+	@grep -qx "Stage balance: \(pass\|FAIL\)" $(2)/$(DESIGN_NAME)_stage_balance.rpt || \
+	  { echo "no verdict in $(DESIGN_NAME)_stage_balance.rpt"; exit 1; }
+	@grep -qx "Fanout: \(pass\|FAIL\)" $(2)/$(DESIGN_NAME)_fanout.rpt || \
+	  { echo "no verdict in $(DESIGN_NAME)_fanout.rpt"; exit 1; }
+	@grep -h "^Stage balance: \|^Fanout: " $(2)/$(DESIGN_NAME)_stage_balance.rpt $(2)/$(DESIGN_NAME)_fanout.rpt
+	@ls $(2)
+endef
+
 views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/scale_spef.tcl flow/write_netlist.tcl \
        flow/stage_balance.tcl flow/fanout.tcl
-	@mkdir -p $(VIEWS)
-	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/views_slow.log 2>&1
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/views_fast.log 2>&1
-	NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/final_netlist.log 2>&1
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN_NAME).v
-	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN_NAME).spef
-	-BALANCE_STAGE=final BALANCE_PARASITICS=extracted $(PNR_RUN) flow/stage_balance.tcl \
-	  > $(BUILD)/views_stage_balance.log 2>&1
-	sed -n '/^Stage/,$$p' $(BUILD)/views_stage_balance.log > $(VIEWS)/$(DESIGN_NAME)_stage_balance.rpt
-	-FANOUT_STAGE=final $(PNR_RUN) flow/fanout.tcl > $(BUILD)/views_fanout.log 2>&1
-	sed -n '/^Register/,$$p' $(BUILD)/views_fanout.log > $(VIEWS)/$(DESIGN_NAME)_fanout.rpt
-	@for view in $(VIEW_FILES); do \
-	  test -s $(VIEWS)/$$view || { echo "missing view: $$view"; exit 1; }; done
-	@grep -qx "Stage balance: \(pass\|FAIL\)" $(VIEWS)/$(DESIGN_NAME)_stage_balance.rpt || \
-	  { echo "no verdict in $(DESIGN_NAME)_stage_balance.rpt"; exit 1; }
-	@grep -qx "Fanout: \(pass\|FAIL\)" $(VIEWS)/$(DESIGN_NAME)_fanout.rpt || \
-	  { echo "no verdict in $(DESIGN_NAME)_fanout.rpt"; exit 1; }
-	@grep -h "^Stage balance: \|^Fanout: " $(VIEWS)/$(DESIGN_NAME)_stage_balance.rpt $(VIEWS)/$(DESIGN_NAME)_fanout.rpt
-	@ls $(VIEWS)
+	$(call write_views,$(BUILD),$(VIEWS))
 
 # Run after make views. The committed copies must equal the built views, which
 # the sign-off command compares ([[rebuilt]]).
@@ -440,6 +446,105 @@ frame-case-bad: frame-case
 	rm -rf $(FRAME_DIR)/bad
 	python3 model/gen_cases.py --corrupt $(FRAME_DIR)/cases/frame $(FRAME_DIR)/bad/frame \
 	  --corrupt-at $(FRAME_BAD_FRAME) $(FRAME_BAD_CELL) $(FRAME_BAD_WORD)
+
+# ------------------------------------------------------------------------------
+# Release 1.1: error interrupt by ECO on the routed block of release 1.0
+# ------------------------------------------------------------------------------
+
+# The patches in eco/ are applied to a copy of the sources in ECO_SOURCE,
+# whose design file names the copy. The copy is synthesized by the same
+# script, and its netlist is what the ECO's layout is proved against. The ECO
+# stage starts from the routed database of release 1.0.
+ECO_NAME    = $(DESIGN_NAME)_eco1
+ECO_BUILD   = build/$(ECO_NAME)
+ECO_SOURCE  = $(ECO_BUILD)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED  = rtl tb model tests/cases tests/netlist design.json
+
+.PHONY: eco-source eco-synth eco-route eco-final eco-gds eco-views
+
+$(ECO_BUILD)/source.stamp: FORCE
+	$(call stamp,Makefile $(ECO_PATCHES) $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f | sort) design.json,ECO_COPIED)
+
+$(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.stamp
+	rm -rf $(ECO_SOURCE)
+	@for path in $(ECO_COPIED); do \
+	  mkdir -p $(ECO_SOURCE)/$$(dirname $$path) && cp -r $$path $(ECO_SOURCE)/$$path || exit 1; done
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -i -e 's,"\(rtl\|tb\|model\|tests\)/,"$(ECO_SOURCE)/\1/,' $(ECO_SOURCE)/design.json
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# Synthesis of the patched copy, by a make of its own so that the copy's
+# files are listed once they exist.
+eco-synth: eco-source
+	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
+
+ECO_STAGE_INPUTS = $(BUILD)/final.odb $(FLOW_COMMON) flow/eco_error_irq.tcl flow/scan_chains.tcl
+
+$(ECO_BUILD)/7_1_eco_irq.stamp: $(BUILD)/final.odb FORCE
+	$(call stamp,$(ECO_STAGE_INPUTS),FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE)
+
+$(ECO_BUILD)/7_1_eco_irq.odb: $(ECO_BUILD)/7_1_eco_irq.stamp
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/final.odb $(PNR_RUN) flow/eco_error_irq.tcl \
+	  > $(ECO_BUILD)/7_1_eco_irq.log 2>&1
+
+eco-route: $(ECO_BUILD)/7_1_eco_irq.odb
+
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/7_1_eco_irq.odb FORCE
+	$(call stamp,$(ECO_BUILD)/7_1_eco_irq.odb $(ROUTE_COMMON) flow/eco_finish.tcl,PNR_EXE)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/eco_finish.tcl > $(ECO_BUILD)/final.log 2>&1
+
+eco-final: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py $(GDS_INPUTS)
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final.def --out $@ --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(ECO_BUILD)/gds.log 2>&1
+
+eco-gds: $(ECO_BUILD)/final.gds
+
+# Views of release 1.1, committed in views/1.1 beside those of release 1.0
+ECO_VIEWS = $(ECO_BUILD)/views
+
+.PHONY: eco-views-commit eco-check eco-netlist-checks
+
+eco-views: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb flow/views.tcl flow/scale_spef.tcl flow/write_netlist.tcl \
+           flow/stage_balance.tcl flow/fanout.tcl
+	$(call write_views,$(ECO_BUILD),$(ECO_VIEWS))
+
+eco-views-commit:
+	@for view in $(COMMITTED_VIEWS); do \
+	  test -s $(ECO_VIEWS)/$$view || { echo "missing view: $$view, run make eco-views first"; exit 1; }; done
+	mkdir -p views/1.1
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/1.1/
+
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb flow/write_netlist.tcl
+	BUILD_DIR=$(ECO_BUILD) NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(ECO_BUILD)/final_netlist.log 2>&1
+
+# Checks of the routed ECO: the router's checks, stage balance and fanout
+eco-check: $(ECO_BUILD)/final.odb
+	@status=0; \
+	  CHECK_INPUT=$(ECO_BUILD)/final.odb CHECK_REPORTS=$(ECO_BUILD)/reports $(PNR_RUN) flow/check_route.tcl \
+	    > $(ECO_BUILD)/check_route.log 2>&1 || status=1; \
+	  sed -n '/^Check/,$$p' $(ECO_BUILD)/check_route.log; \
+	  BUILD_DIR=$(ECO_BUILD) BALANCE_STAGE=final BALANCE_PARASITICS=extracted $(PNR_RUN) flow/stage_balance.tcl \
+	    > $(ECO_BUILD)/stage_balance_routed.log 2>&1 || status=1; \
+	  sed -n '/^Stage/,$$p' $(ECO_BUILD)/stage_balance_routed.log; \
+	  BUILD_DIR=$(ECO_BUILD) FANOUT_STAGE=final $(PNR_RUN) flow/fanout.tcl > $(ECO_BUILD)/fanout.log 2>&1 || status=1; \
+	  sed -n '/^Register/,$$p' $(ECO_BUILD)/fanout.log; \
+	  exit $$status
+
+# Scan shift, four-state reset and the equivalence proof of the ECO's routed
+# netlist against the patched RTL. The make of their own takes the netlist as
+# it stands (-o), so that nothing of release 1.0 is built from the patched RTL.
+eco-netlist-checks: $(ECO_BUILD)/final.v eco-synth
+	$(MAKE) -k -o $(ECO_BUILD)/final.v NETLIST_BUILD=$(ECO_BUILD) SYNTH_STAGES=$(ECO_BUILD)/synth_stages CHECK_NETLIST=$(ECO_BUILD)/final.v \
+	  SCAN_STITCH_LOG=$(ECO_BUILD)/7_1_eco_irq.log XPROP_TB=$(ECO_SOURCE)/tests/netlist/xprop_tb.sv RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  scan-sim xprop-sim equiv
 
 # ------------------------------------------------------------------------------
 # Landing check

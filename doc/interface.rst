@@ -19,6 +19,10 @@ run on ``core_clk``. The arithmetic behind the ports is defined in the
 Hepatica-BEV Specification. Widths are given for the parameter ``LANES``, and
 in brackets at 4 lanes.
 
+This text covers releases 1.0 and 1.1. Release 1.1 adds the error interrupt
+(register ``ERROR_IRQ`` and section 5.2). Every rule marked "release 1.1"
+applies to that release only, and the others apply to both.
+
 2 Ports
 =======
 
@@ -61,7 +65,7 @@ Port                 Dir  Width             Clock     Reset  Description
 ``hreadyout``        out  1                 hclk      1      AHB slave ready
 ``hresp``            out  1                 hclk      0      AHB response, 1 = ERROR
 ``hrdata``           out  32                hclk             AHB read data
-``irq``              out  1                 hclk      0      frame-done interrupt, level, active high
+``irq``              out  1                 hclk      0      interrupt, level, active high (section 5)
 ``scan_en``          in   1                                  scan enable
 ``test_mode``        in   1                                  test mode, bypasses reset synchronizers
 ``scan_in``          in   17                                 scan chain inputs
@@ -172,7 +176,7 @@ The response in the data phase depends on the target.
 Transfer                                        Response
 ==============================================  =============================================
 IDLE or BUSY, or ``hsel`` low                   OKAY, no wait state
-``IRQ_STATUS`` or ``IRQ_ENABLE``                OKAY after one wait state
+``IRQ_STATUS``, ``IRQ_ENABLE``, ``ERROR_IRQ``    OKAY after one wait state
 Core-side register or table                     OKAY or ERROR after wait states (see below)
 ``hsize`` other than 2, or unmapped address     ERROR, no wait state before it
 Core-side target while the core is in reset     ERROR, no wait state before it
@@ -212,14 +216,15 @@ Address          Name             Reset       Access       Content
 0x302C           FRAME_COUNT      0x0         R            [31:0] frames completed since core reset
 0x3030           ERRORS           0x0         RW1C         [0] TABLE, [1] LATE, [2] NONE_OUTSTANDING
 0x3034           ROLL             0x0         R            [5:0] base_row, [15:8] base_col
+0x3038           ERROR_IRQ        0x0         RW           [0] ENABLE, [1] PENDING (fabric side, release 1.1)
 0x3040 + 4i      GAIN_SEED i      0x400       RW, IDLE     [11:0] working gain i, unsigned Q2.10
 0x3080 + 4i      GAIN_CUR i       0x400       R            [11:0] current gain i, unsigned Q2.10
 ===============  ===============  ==========  ===========  ==================================================
 
 The gain index is i = 3c + ch for camera c (0 to 3) and channel ch (0 = Y,
-1 = Cb, 2 = Cr), so i runs from 0 to 11. The addresses 0x3038, 0x303C,
-0x3070 to 0x307C and 0x30B0 to 0xFFFF are unmapped. The ``FILL`` reset value
-is Y = 64, Cb = 512, Cr = 512.
+1 = Cb, 2 = Cr), so i runs from 0 to 11. The addresses 0x303C, 0x3070 to
+0x307C and 0x30B0 to 0xFFFF are unmapped. In release 1.0, 0x3038 is unmapped
+too. The ``FILL`` reset value is Y = 64, Cb = 512, Cr = 512.
 
 The access types are defined as follows.
 
@@ -275,16 +280,74 @@ The remaining write rules are as follows:
 * ``GAIN_CTRL.ITER`` = 0 disables the iterations.
 * ``ODO_SPEED`` and ``ODO_YAW`` keep their values, and the predictor uses them
   at each START.
+* ``ERROR_IRQ.PENDING`` is read only, and a write to it is ignored. The
+  reserved bits 31:1 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and 31:2 of
+  ``ERROR_IRQ`` read 0 and ignore writes (release 1.1).
 
 5 Interrupt
 ===========
 
+``irq`` is registered in the hclk domain. In release 1.0 it is
+``IRQ_STATUS[0] & IRQ_ENABLE[0]``. In release 1.1 it is
+``(IRQ_STATUS[0] & IRQ_ENABLE[0]) | (ERROR_IRQ.PENDING & ERROR_IRQ.ENABLE)``.
+Either way it follows its terms one hclk cycle later. With
+``ERROR_IRQ.ENABLE`` at 0, its reset value, release 1.1 behaves at the ports
+exactly as release 1.0, so a driver for release 1.0 runs unchanged.
+
+5.1 Frame done
+--------------
+
 When a frame's BLANK ends, the core returns to IDLE, increments
 ``FRAME_COUNT`` and sends the frame-done event to the fabric side, which sets
-``IRQ_STATUS[0]`` a few hclk cycles later. ``irq`` is the logical AND of
-``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``, registered, so it follows one hclk
-cycle later. A read that starts after ``irq`` rises finds ``STATUS`` in IDLE
-and the new ``FRAME_COUNT``.
+``IRQ_STATUS[0]`` a few hclk cycles later. A read that starts after
+``IRQ_STATUS[0]`` is set finds ``STATUS`` in IDLE and the new
+``FRAME_COUNT``. With ``ERROR_IRQ.ENABLE`` at 0, ``irq`` rises only from
+``IRQ_STATUS[0]``, so the same holds for a read that starts after ``irq``
+rises. With it at 1, ``irq`` can also rise for an error in the middle of a
+frame, and the handler reads ``IRQ_STATUS`` and ``ERROR_IRQ`` to tell the two
+causes apart.
+
+5.2 Error interrupt (release 1.1)
+---------------------------------
+
+``ERROR_IRQ.PENDING`` is 1 while any bit of ``ERRORS`` is set, as seen on the
+fabric side. The core registers the OR of the three bits and the fabric side
+takes it through a two-flop synchronizer, so PENDING follows ``ERRORS`` with
+the delays below. A read of ``ERROR_IRQ`` whose address phase is sampled at an
+hclk edge returns PENDING as it stands just after that edge. Edges are counted
+from the event, the first hclk edge after it being edge 1.
+
+======================================================  ===============  ===========
+Event                                                   PENDING by edge  ``irq`` by
+======================================================  ===============  ===========
+A bit of ``ERRORS`` is set at a core_clk edge           5, rises         6, rises
+Completion of an ``ERRORS`` write that clears every     1, falls         2, falls
+set bit (the edge at which ``hreadyout`` is sampled
+high ends the write)
+``core_rst_n`` falls                                    5, falls         6, falls
+======================================================  ===============  ===========
+
+``irq`` rises or falls in the last column only where ``ERROR_IRQ.ENABLE`` is
+1 and no other term holds it. The bounds allow for the crossing's maximum
+delay of one core_clk period and for one hclk cycle of synchronizer
+resolution. In simulation without delays both edges come one cycle earlier or
+more.
+
+Software clears the error interrupt by writing 1 to the set bits of
+``ERRORS``. A cause that persists sets its bit again at once, so PENDING does
+not fall and ``irq`` stays high:
+
+* LATE is set again by each request beat issued while 256 beats stay
+  outstanding. A fetch engine that has stopped returning keeps it set for the
+  rest of the frame.
+* TABLE is set again at each cell of a patch that lacks the slot camera.
+
+The handler therefore clears ``ERRORS``, reads ``ERROR_IRQ``, and where
+PENDING is still 1 writes 0 to ``ERROR_IRQ.ENABLE`` and sets it again only
+once the cause is gone: after a core reset for LATE, and after the table has
+been rewritten in IDLE for TABLE. Clearing ENABLE takes ``irq`` low one hclk
+cycle after the write's data phase. NONE_OUTSTANDING is set once for each
+stray return and does not persist.
 
 6 Requests that meet
 ====================
@@ -310,6 +373,13 @@ below.
      - The bit stays set.
    * - Write of 1 to ``IRQ_STATUS[0]`` in the hclk cycle that sets it
      - The bit stays set.
+   * - ``ERRORS`` clear in the core_clk cycle in which an error sets the same
+       bit (release 1.1)
+     - The bit stays set, PENDING stays 1 and ``irq`` stays high while
+       ``ERROR_IRQ.ENABLE`` is 1.
+   * - Frame done and an error together, with both enables at 1 (release 1.1)
+     - ``irq`` rises once. It falls only when both ``IRQ_STATUS[0]`` and
+       PENDING are 0, or their enables are.
    * - Register read in the cycle in which the core updates the register
        (``STATUS``, ``FRAME_COUNT``, ``ERRORS``, ``ROLL``, ``GAIN_CUR``)
      - Either the old or the new value (the order is free).
@@ -347,8 +417,10 @@ While ``core_rst_n`` is low, and until the core leaves reset as seen from
 each side, the ports behave as follows:
 
 * Each AHB access to a core-side register or to the table gets ERROR with no
-  wait state before it. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values and
-  are served with OKAY.
+  wait state before it. ``IRQ_STATUS``, ``IRQ_ENABLE`` and
+  ``ERROR_IRQ.ENABLE`` keep their values and are served with OKAY.
+* The core reset clears ``ERRORS``, so PENDING falls within the bound of
+  section 5.2 and stays 0 until an error after the reset (release 1.1).
 * A core-side access in progress when ``core_rst_n`` falls ends with ERROR,
   unless the fabric side had already taken its acknowledge, in which case it
   ends with OKAY.
@@ -376,24 +448,28 @@ table words keep their contents.
 ----------------
 
 While ``hresetn`` is low the AHB slave accepts no transfer, ``hreadyout`` is
-1, ``hresp`` is 0 and ``irq`` is 0. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are
-cleared. The core side of the crossing returns to idle. A core-side access
-that was crossing when ``hresetn`` fell either takes effect in full or not at
-all. The frame in progress continues and its outputs are unchanged. A
-frame-done event while ``hresetn`` is low, or in the first two core_clk
-cycles after it rises, is lost, and ``STATUS`` still shows the state.
+1, ``hresp`` is 0 and ``irq`` is 0. ``IRQ_STATUS``, ``IRQ_ENABLE`` and
+``ERROR_IRQ.ENABLE`` are cleared, and so is the synchronizer behind PENDING.
+The fabric reset does not clear ``ERRORS`` or the core's error level. The core
+side of the crossing returns to idle. A core-side access that was crossing
+when ``hresetn`` fell either takes effect in full or not at all. The frame in
+progress continues and its outputs are unchanged. A while ``hresetn`` is low, or in the first two core_clk cycles after it
+rises, is lost, and ``STATUS`` still shows the state.
 
 An access whose address phase is sampled at the first hclk edge after
-``hresetn`` rises is served normally.
+``hresetn`` rises is served normally. In release 1.1 a read of ``ERROR_IRQ``
+sampled at that edge returns PENDING = 0 whatever ``ERRORS`` holds. From the
+second edge on, PENDING shows the error level again, which has been stable
+through the reset.
 
 7.3 Both resets
 ---------------
 
 When both resets are asserted together, the rules of both sections apply.
-After release the fabric side serves ``IRQ_STATUS`` and ``IRQ_ENABLE`` at once,
-and the core-side targets as in section 7.1. The minimum length of each reset,
-with both clocks running, is given in the Hepatica-BEV Specification, section
-12.
+After release the fabric side serves ``IRQ_STATUS``, ``IRQ_ENABLE`` and
+``ERROR_IRQ`` at once, with PENDING at 0, and the core-side targets as in
+section 7.1. The minimum length of each reset, with both clocks running, is
+given in the Hepatica-BEV Specification, section 12.
 
 8 Scan ports
 ============
