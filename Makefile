@@ -360,24 +360,40 @@ correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correl
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: every stage to GDS, the whole sign-off command, then
-# the project's own checks of the routed block and its netlist (scan shift,
-# four-state reset and equivalence of the routed netlist). The checks run even
-# when sign-off fails, and the target fails if any does.
-SIGNOFF_JOBS ?= 8
-# --record writes the figures of a passing run to runs/signoff.csv
-SIGNOFF_ARGS ?=
+# From a clean checkout: every stage to GDS of release 1.0 and of the release
+# 1.1 ECO on it, the whole sign-off command on each, then the project's own
+# checks of both routed blocks and their netlists (scan shift, four-state reset
+# and equivalence of the routed netlist). The checks run even when sign-off
+# fails, and the target fails if any does.
+# The two releases are signed off side by side, each with SIGNOFF_JOBS jobs,
+# which keeps the DRC decks of both within the machine's memory.
+SIGNOFF_JOBS ?= 4
+# --record writes the figures of a passing run to runs/signoff.csv. The ECO's
+# run takes ECO_SIGNOFF_ARGS, by default the same.
+SIGNOFF_ARGS     ?=
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) gds
 	$(MAKE) views
+	$(MAKE) eco-synth
+	$(MAKE) eco-gds
+	$(MAKE) eco-views
 	status=0; \
-	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) || status=1; \
+	  mkdir -p build/signoff; \
+	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
+	    > build/signoff/$(DESIGN_NAME).log 2>&1 & release_1_0=$$!; \
+	  signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_NAME) $(ECO_SIGNOFF_ARGS) \
+	    > build/signoff/$(ECO_NAME).log 2>&1 & release_1_1=$$!; \
+	  wait $$release_1_0 || status=1; \
+	  wait $$release_1_1 || status=1; \
+	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim || status=1; \
 	  $(MAKE) -k figures fill-exposure correlation || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
+	  $(MAKE) -k eco-check eco-netlist-checks || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
@@ -555,7 +571,11 @@ eco-netlist-checks: $(ECO_BUILD)/final.v eco-synth
 # full size through detailed routing, and every check of the routed block, the
 # netlist simulations and the equivalence proof take its last netlist. The
 # routed netlist is also proved against the synthesized netlist and the RTL by
-# the sign-off command's equivalence checks.
+# the sign-off command's equivalence checks. The release 1.1 ECO follows on the
+# routed block: its stage through routing with the router's checks, its views,
+# its netlist checks, and the sign-off command's lock, design, bench, frozen and
+# rebuilt checks on its configuration. Its coverage, mutants and equivalence
+# checks are left to make signoff.
 CI_JOBS ?= 8
 
 .PHONY: test ci
@@ -577,3 +597,10 @@ ci: test
 	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl,rebuilt \
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).equiv
 	$(MAKE) early
+	$(MAKE) eco-synth
+	$(MAKE) eco-final
+	$(MAKE) eco-check
+	$(MAKE) eco-views
+	$(MAKE) eco-netlist-checks
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,frozen,rebuilt \
+	  -j $(CI_JOBS) --out build/signoff/$(ECO_NAME).function

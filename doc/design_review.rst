@@ -239,3 +239,67 @@ is listed with the test or run that covers it.
        committed in ``views/`` and rebuilt with the layout.
      - sign-off's rebuilt check, which holds each committed view equal to
        the one built in the same run
+
+4 Change 1.1 review
+===================
+
+The change of release 1.1, the error interrupt, was reviewed in the same way
+by one reviewer, given only the requirements and the plan's section on the
+change. The findings are listed below, and the minor ones follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The fetch engine stops returning after beat n. From beat n + 256 every
+       issued beat finds 256 beats outstanding, so LATE is set again in the
+       cycle in which the handler's clear executes, the error level never
+       falls, and the handler is entered again for the rest of the frame
+       (up to 6.2 ms at 4 lanes). A bad table patch sets TABLE again at each
+       of its cells.
+     - serious
+     - The interface specification states that a persistent cause sets its
+       bit again at once, and that the handler clears the error enable until
+       the cause is gone (a core reset for LATE, a table rewrite in IDLE for
+       TABLE).
+     - the bench's persistent-LATE case: returns stopped, ``ERRORS``
+       cleared, ``irq`` still high, enable cleared, ``irq`` low
+   * - E2
+     - The ``irq`` register and the read-data bits of the new address change
+       function. Copying the new synthesis's cones and sweeping the old gates
+       removes start cells, and a changed gate moved into a free site is a
+       moved start cell, so the frozen placement check fails.
+     - serious
+     - The ECO is additive: new gates in front of the changed D pins, every
+       start cell kept in place and in use, and goals on the cells added,
+       removed and moved.
+     - the ECO's sign-off run: the frozen check and its figures cells_added,
+       cells_removed, cells_moved and nets_rerouted
+   * - E3
+     - A release 1.0 driver writes all ones to ``IRQ_ENABLE`` and clears only
+       ``IRQ_STATUS[0]``. New bits in those registers would raise ``irq`` at
+       the first error, which that driver never clears.
+     - serious
+     - The enable and the pending level stand in a new register at 0x3038,
+       unmapped in release 1.0. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their
+       fields, and the bench's unmapped-address check moves off 0x3038 in the
+       change's patch.
+     - the release 1.0 register checks on the release 1.1 RTL and netlist,
+       with only the unmapped-address list changed, and the checks of the
+       new register
+
+The minor findings were taken into the plan and the interface specification:
+the new flops' clock, reset and scan-enable pins join a driver with a free
+load under the fanout limit of 8, or a new buffer listed as an exception; the
+rerouted-nets goal is set from a trial ECO, since the router also moves
+neighbouring wires; PENDING reads 0 in the first hclk cycle after
+``hresetn`` rises, and the specification says for how long; the definition of
+``irq`` and the rule that a read after its rise finds ``STATUS`` in IDLE are
+restated for the error interrupt; the synchronized ``hresetn`` does not clear
+``error_pending``, which is a level.

@@ -185,6 +185,16 @@ The host programs the block over AHB in the following order:
 #. On ``irq``, write 1 to ``IRQ_STATUS`` and read ``STATUS``, ``ERRORS`` and
    ``FRAME_COUNT``. Clear any error by writing 1 to its bit.
 
+In release 1.1 the host may also enable the error interrupt by writing 1 to
+``ERROR_IRQ``. On ``irq`` it then reads ``IRQ_STATUS`` and ``ERROR_IRQ`` to
+tell frame done from an error. For an error it writes 1 to the set bits of
+``ERRORS`` and reads ``ERROR_IRQ`` again. If PENDING still reads 1, the cause
+persists (a fetch engine that no longer returns, or a bad table patch), and
+the host writes 0 to ``ERROR_IRQ`` and enables it again only after a core
+reset for LATE or a table rewrite in IDLE for TABLE (Hepatica-BEV Interface,
+section 5.2). A driver for release 1.0 runs unchanged on release 1.1, because
+``ERROR_IRQ`` resets to 0.
+
 The block does not pace the frames. A START is accepted only in IDLE, after
 the previous frame's flush and blanking, and any other START gets an ERROR
 response. At 4 lanes the active part of a frame takes 6.17 ms of the
@@ -219,6 +229,11 @@ Chains       Clock      Flops each    Ends
 
 A full load takes 917 shift cycles. No chain is inverted, and no chain ends
 on the first stage of a synchronizer.
+
+In release 1.1 the ECO adds four scan flops. ``error_pending`` joins core
+chain 12, which then holds 917 flops, and the two stages of ``u_error_sync``
+and ``error_enable`` join the hclk chain, which then holds 98. A full load
+still takes 917 shift cycles.
 
 8 Supplies
 ==========
@@ -265,6 +280,15 @@ View                             Content
 ``.rpt``                         after routing
 ``hepatica_bev_fanout.rpt``      sinks of the span registers, widest first
 ===============================  ============================================================
+
+The views of release 1.1 are produced by ``make eco-views`` in
+``build/hepatica_bev_eco1/views`` and committed in ``views/1.1``, with the
+same names, and sign-off holds them equal to the rebuilt ones in the same
+way. The abstract is byte for byte that of release 1.0, since the ECO keeps
+ports, pins and outline. The timing models and the constraints differ only in
+their figures and in the register that the port budgets refer to, because the
+new clock sinks move the mean clock arrival. A chip that takes release 1.1
+must take all of its views together.
 
 The models leave out path exceptions that name a ``-through`` or ``-to``
 point, so they may be slightly tighter than the block. The constraints name a

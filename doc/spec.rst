@@ -44,6 +44,11 @@ test, named in its commit. The outline is fixed with the freeze: a die of
 2447.04 x 1882.44 um, 1.30:1 west to east, sized from the frozen RTL's
 synthesis at a starting utilization of 66%.
 
+Release 1.0 is that design. Release 1.1 adds an error interrupt, made as an
+ECO on the routed block of release 1.0 (section 20). The RTL and the scripts
+of release 1.0 stay as they are, and both releases are built and signed off
+from the same checkout.
+
 2 Units
 =======
 
@@ -540,6 +545,7 @@ x_addr, x_write, x_wdata           hclk to core     held stable while x_req is h
 x_ack                              core to hclk     ``sync_2ff``, four-phase acknowledge
 x_rdata, x_err                     core to hclk     held stable while x_ack is high
 frame_done_toggle                  core to hclk     ``sync_2ff``, edge gives the interrupt
+error_pending (release 1.1)        core to hclk     ``sync_2ff``, level of ``ERRORS``
 core_rst_n                         to hclk          ``reset_sync``, fabric side sees core reset
 hresetn                            to core          ``reset_sync``, clears core side of crossing
 =================================  ===============  ====================================
@@ -897,3 +903,70 @@ the cycle in which ``fe_ret_valid`` of its last beat was high.
 Scan shift is simulated through every chain of the stitched netlist, and a
 short four-state simulation checks that no control output is unknown after
 reset.
+
+20 Release 1.1: error interrupt ECO
+===================================
+
+20.1 Change
+-----------
+
+Release 1.1 raises ``irq`` also while an error is pending, where software
+enables it. The register ``ERROR_IRQ`` at 0x3038 holds the enable and the
+pending level, and the Hepatica-BEV Interface, sections 4.2 and 5.2, defines
+it with its timing. The change touches two units.
+
+==================  ==========================================================
+Unit                Change
+==================  ==========================================================
+``bev_control``     ``error_pending``, one register on core_clk with the core
+                    reset, takes the OR of the three ``ERRORS`` bits
+``bev_ahb_slave``   ``u_error_sync`` (``sync_2ff`` on hclk with ``hresetn``)
+                    takes ``error_pending`` to the fabric side as PENDING;
+                    ``error_enable`` holds ENABLE; 0x3038 is mapped and
+                    served locally; ``irq`` gains the term PENDING & ENABLE
+==================  ==========================================================
+
+The crossing is one more two-flop synchronizer for a level, under the same
+bound of one core period as the others (section 11). No port, clock, mode or
+memory changes. The change is held as patches in ``eco/``, which make applies
+to a copy of the sources of release 1.0.
+
+20.2 Layout
+-----------
+
+The ECO starts from the routed database of release 1.0 and adds to it. Gates
+are put in front of the seven D pins whose function changes: the three state
+bits and ``hresp`` of the slave, which go to LOCAL with OKAY for a word access
+to 0x3038 where release 1.0 answered ERROR, the read-data bits 0 and 1, and
+``irq``. Every start cell keeps its place and its function. The new cells are
+placed into free sites beside the registers that they connect, with every
+start cell locked, and fill cells give way to them. The flops are scan flops.
+``error_pending`` joins the core_clk chain that passes nearest, and the
+synchronizer's two stages and ``error_enable`` join the hclk chain, with the
+first stage directly ahead of the second. Their reset and scan-enable pins
+join the nearest net of the same tree with a free load under the fanout limit
+of 8. The hclk tree had one free load at its leaves, so the three hclk flops
+share a new leaf buffer of the leaves' own kind, hung on a branch net of the
+tree. The outputs of ``u_ahb.state[0]`` and ``u_ahb.state[2]``, which feed
+new gates, get a buffer each for their fanout. Only the nets that the change
+touches are routed again.
+
+The figures of the trial ECO (run eco-1) are listed below with the goals that
+the ECO's sign-off configuration sets on them.
+
+==============  =====  =====  ================================================
+Figure          Trial  Goal   Derivation
+==============  =====  =====  ================================================
+cells_added     34     34     27 gates, 4 flops, 1 clock buffer and 2 fanout
+                              buffers; any other cell is an error
+cells_removed   0      0      the ECO is additive
+cells_moved     0      0      start cells are locked during legalization
+nets_rerouted   111    122    96 nets that the change connects and 15
+                              neighbours that the router moved; 10% is
+                              allowed over the trial for such moves
+==============  =====  =====  ================================================
+
+The frozen check holds ports, pin shapes and order, the outline, the placement
+and the clock tree to release 1.0. Its exceptions are the four new clock sinks
+and the new leaf buffer.
+
