@@ -598,6 +598,7 @@ ci: test
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).equiv
 	$(MAKE) early
 	$(MAKE) eco-synth
+	python3 -m unittest discover -s $(ECO_SOURCE)/model
 	$(MAKE) eco-final
 	$(MAKE) eco-check
 	$(MAKE) eco-views

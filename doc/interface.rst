@@ -453,8 +453,9 @@ While ``hresetn`` is low the AHB slave accepts no transfer, ``hreadyout`` is
 The fabric reset does not clear ``ERRORS`` or the core's error level. The core
 side of the crossing returns to idle. A core-side access that was crossing
 when ``hresetn`` fell either takes effect in full or not at all. The frame in
-progress continues and its outputs are unchanged. A while ``hresetn`` is low, or in the first two core_clk cycles after it
-rises, is lost, and ``STATUS`` still shows the state.
+progress continues and its outputs are unchanged. A frame-done event while
+``hresetn`` is low, or in the first two core_clk cycles after it rises, is
+lost, and ``STATUS`` still shows the state.
 
 An access whose address phase is sampled at the first hclk edge after
 ``hresetn`` rises is served normally. In release 1.1 a read of ``ERROR_IRQ``
