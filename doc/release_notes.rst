@@ -100,3 +100,77 @@ The following points stay open.
   free, and the sign-off bench reaches node rows 0 to 8 of the remap table
   only. A full-frame run in ``make test`` reaches every row but is not
   counted by the coverage and mutation checks.
+
+5 Release 1.1
+=============
+
+Release 1.1 of ``hepatica_bev`` adds an error interrupt, made as an ECO on
+the routed database of release 1.0 from commit c5cac25 of this repository on.
+Its whole sign-off run from a clean checkout has not been recorded yet, so it
+is not yet signed off.
+
+5.1 Change at the ports
+-----------------------
+
+No port, clock, mode, pin or memory changes. The register ``ERROR_IRQ`` at
+0x3038, which release 1.0 answered with ERROR, holds ENABLE in bit 0 (reset 0
+by ``hresetn``) and the read-only PENDING in bit 1, which is 1 while any bit
+of ``ERRORS`` is set, as seen on the fabric side. ``irq`` becomes
+``(IRQ_STATUS[0] & IRQ_ENABLE[0]) | (PENDING & ENABLE)``, registered.
+``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their release 1.0 fields, so a driver
+for release 1.0, which leaves ``ERROR_IRQ`` at 0, runs unchanged. The
+Hepatica-BEV Interface, section 5.2, gives the delays from an error, from the
+completion of the clearing write and from a reset to PENDING and ``irq``.
+
+5.2 Software note: persistent causes
+------------------------------------
+
+Clearing ``ERRORS`` clears the error interrupt only if its cause has gone. A
+fetch engine that has stopped returning sets LATE again with every request
+beat while 256 beats stay outstanding, and a bad table patch sets TABLE again
+at each of its cells, so ``irq`` stays high after the clear. The handler
+clears ``ERRORS``, reads ``ERROR_IRQ``, and if PENDING is still 1 writes 0 to
+``ERROR_IRQ`` and enables it again only after a core reset (LATE) or a table
+rewrite in IDLE (TABLE). Clearing ENABLE takes ``irq`` low one hclk cycle
+after the write.
+
+5.3 Views
+---------
+
+The views of release 1.1 are committed in ``views/1.1`` with the names of
+release 1.0 and rebuilt by ``make eco-views``. The abstract LEF equals that of
+release 1.0. The Liberty models and the constraints of both modes differ in
+their figures and in the register that the port budgets refer to, so the
+views of one release must not be mixed with those of the other. The routed
+netlist gains 34 cells, four of them scan flops: one on core chain 12, which
+then holds 917 flops, and three on the hclk chain, which then holds 98.
+
+5.4 Closed and open
+-------------------
+
+The trial ECO (run eco-1) passed every check of the sign-off command that
+does not need the testbench: logic (size, equivalence to the resynthesized
+patched RTL and to the RTL, structure, crossings, frozen with its goals),
+layout, the kit's DRC and LVS decks, timing in both modes at three corners,
+and the rebuilt views of 1.1. On commit c5cac25 the patched bench passes all
+twelve runs, and coverage (98.6% of lines, 97.8% of branches) and mutants
+(27 of 30, 20 of 20) were measured on the patched copy. The project's checks
+of the ECO's routed netlist passed: router checks, stage balance, fanout,
+scan shift through all 17 chains, the four-state reset simulation and the
+equivalence proof against the patched RTL.
+
+The open points of release 1.0 (section 4) stay open for release 1.1. The
+following points are added.
+
+* The bench checks the fall of PENDING and ``irq`` at the bounds of the
+  interface specification. It counts the rise bounds from the port event (the
+  stray return, or the request beat that takes the count over 256), one
+  core_clk cycle ahead of the edge that sets the bit, so they are slightly
+  stricter than the text. TABLE has no port event, and its rise is bounded
+  from the read that sees the bit set, so that rise is checked more loosely.
+* No mutant of the default draw falls in the new logic, so the mutation
+  check says nothing about it. Two faults planted by hand in the new logic
+  (``irq`` without the error term, an unreset ENABLE) each failed the bench.
+* The whole sign-off run of both releases from a clean checkout, with
+  ``--record`` for the ECO, has not been recorded yet, and no run of the ECO
+  with the release bars has been made.
