@@ -105,9 +105,9 @@ The following points stay open.
 =============
 
 Release 1.1 of ``hepatica_bev`` adds an error interrupt, made as an ECO on
-the routed database of release 1.0 from commit c5cac25 of this repository on.
-Its whole sign-off run from a clean checkout has not been recorded yet, so it
-is not yet signed off.
+the routed database of release 1.0, at commit c5cac25 of this repository.
+Run release-1.1 (``runs/release-1.1.rst``) rebuilt both releases from a clean
+checkout and ended SIGNOFF PASS on both, with the lock check judged.
 
 5.1 Change at the ports
 -----------------------
@@ -148,16 +148,14 @@ then holds 917 flops, and three on the hclk chain, which then holds 98.
 5.4 Closed and open
 -------------------
 
-The trial ECO (run eco-1) passed every check of the sign-off command that
-does not need the testbench: logic (size, equivalence to the resynthesized
-patched RTL and to the RTL, structure, crossings, frozen with its goals),
-layout, the kit's DRC and LVS decks, timing in both modes at three corners,
-and the rebuilt views of 1.1. On commit c5cac25 the patched bench passes all
-twelve runs, and coverage (98.6% of lines, 97.8% of branches) and mutants
-(27 of 30, 20 of 20) were measured on the patched copy. The project's checks
-of the ECO's routed netlist passed: router checks, stage balance, fanout,
-scan shift through all 17 chains, the four-state reset simulation and the
-equivalence proof against the patched RTL.
+In run release-1.1 every check of the sign-off command passed on the ECO (31
+checks): function (bench, coverage 98.6% and 97.8%, mutants 27 of 30 and 20
+of 20, gate-level simulation), logic (equivalence to the resynthesized
+patched RTL and to the RTL, structure, crossings with the new synchronizer,
+frozen with its goals: 34 cells added, none removed or moved, 111 nets
+rerouted), layout, the kit's DRC and LVS decks, timing in both modes at three
+corners, and the rebuilt views of 1.1. Release 1.0 passed in the same run with
+the release bars. The project's checks passed on both routed netlists.
 
 The open points of release 1.0 (section 4) stay open for release 1.1. The
 following points are added.
@@ -171,6 +169,6 @@ following points are added.
 * No mutant of the default draw falls in the new logic, so the mutation
   check says nothing about it. Two faults planted by hand in the new logic
   (``irq`` without the error term, an unreset ENABLE) each failed the bench.
-* The whole sign-off run of both releases from a clean checkout, with
-  ``--record`` for the ECO, has not been recorded yet, and no run of the ECO
-  with the release bars has been made.
+* The ECO's figures were recorded in run release-1.1 with ``--record``,
+  which cannot be combined with ``--release``, and no run of the ECO with the
+  release bars has been made yet.

@@ -15,3 +15,19 @@ hepatica_bev,setup_slack_ns,0.323085
 hepatica_bev,synth_cells,96283
 hepatica_bev,timed_endpoints,68264
 hepatica_bev,wire_length_um,5.94887e+06
+hepatica_bev_eco1,bench_latency_cycles,9
+hepatica_bev_eco1,bench_mcells_per_s,127.556
+hepatica_bev_eco1,cell_area_um2,1.88271e+06
+hepatica_bev_eco1,core_area_um2,4.07917e+06
+hepatica_bev_eco1,die_area_um2,4.70031e+06
+hepatica_bev_eco1,excepted_endpoints,8858
+hepatica_bev_eco1,exceptions,18
+hepatica_bev_eco1,hold_slack_ns,0.056172
+hepatica_bev_eco1,max_delays_ns,7.84
+hepatica_bev_eco1,multicycles,3
+hepatica_bev_eco1,period_ns,7.84
+hepatica_bev_eco1,power_mw,96.4608
+hepatica_bev_eco1,setup_slack_ns,0.322985
+hepatica_bev_eco1,synth_cells,96292
+hepatica_bev_eco1,timed_endpoints,68288
+hepatica_bev_eco1,wire_length_um,5.95433e+06
