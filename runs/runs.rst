@@ -30,7 +30,7 @@ route-7    GDS, whole sign-off run, PASS       0.821     0.000   0.074     0    
 route-9    GDS, whole sign-off run, PASS       0.827     0.000   0.047     0         0      3,271,075 (80.2%)
 release-1  GDS, whole run with release bars     0.827     0.000   0.047     0         0      3,271,075 (80.2%)
 eco-1      ECO GDS, sign-off without function  0.827     0.000   0.047     0         0      3,271,714 (80.2%)
-rel-1.1    both releases, whole runs, PASS    0.827     0.000   0.047     0         0      3,271,714 (80.2%)
+rel-1.1    both releases, whole runs, PASS     0.827     0.000   0.047     0         0      3,271,714 (80.2%)
 =========  ==================================  ========  ======  ========  ========  =====  ==================
 
 Trials in a scratch folder between these runs are not listed, except where a
