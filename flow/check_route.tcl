@@ -14,9 +14,9 @@ file mkdir $reports
 # Open items
 # ------------------------------------------------------------------------------
 
-# A failing item passes only where signoff/pending lists its key. Keys of
+# A failing item passes only where tb/pending lists its key. Keys of
 # these checks have no colon, unlike those of the sign-off command.
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
 set pending {}
 if {[file exists $pending_file]} {
   set file [open $pending_file]
