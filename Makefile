@@ -360,23 +360,31 @@ correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correl
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: every stage to GDS of release 1.0 and of the release
-# 1.1 ECO on it, the whole sign-off command on each, then the project's own
-# checks of both routed blocks and their netlists (scan shift, four-state reset
-# and equivalence of the routed netlist). The checks run even when sign-off
-# fails, and the target fails if any does.
-# The two releases are signed off side by side, each with SIGNOFF_JOBS jobs,
-# which keeps the DRC decks of both within the machine's memory.
+# From a clean checkout: every stage to GDS of release 1.0, of the release 1.1
+# ECO on it and of release 1.2 (the 140 MHz grade), the whole sign-off command
+# on each, then the project's own checks of the three routed blocks and their
+# netlists (scan shift, four-state reset and equivalence of the routed
+# netlist). The checks run even when sign-off fails, and the target fails if
+# any does. Release 1.0's and the grade's flows run side by side, each in its
+# own build folder at its own thread count. The three releases are then
+# signed off side by side, each with SIGNOFF_JOBS jobs, which keeps three DRC
+# decks (about 5 GB each) within the machine's memory.
 SIGNOFF_JOBS ?= 4
 # --record writes the figures of a passing run to runs/signoff.csv. The ECO's
-# run takes ECO_SIGNOFF_ARGS, by default the same.
-SIGNOFF_ARGS     ?=
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+# and the grade's runs take ECO_SIGNOFF_ARGS and G140_SIGNOFF_ARGS, by
+# default the same as release 1.0's.
+SIGNOFF_ARGS      ?=
+ECO_SIGNOFF_ARGS  ?= $(SIGNOFF_ARGS)
+G140_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
-	$(MAKE) gds
-	$(MAKE) views
+	rm -rf $(BUILD) $(ECO_BUILD) $(G140_BUILD)
+	status=0; \
+	  $(MAKE) gds views & release_1_0=$$!; \
+	  $(MAKE) g140-gds g140-views & release_1_2=$$!; \
+	  wait $$release_1_0 || status=1; \
+	  wait $$release_1_2 || status=1; \
+	  exit $$status
 	$(MAKE) eco-synth
 	$(MAKE) eco-gds
 	$(MAKE) eco-views
@@ -386,14 +394,21 @@ signoff:
 	    > build/signoff/$(DESIGN_NAME).log 2>&1 & release_1_0=$$!; \
 	  signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_NAME) $(ECO_SIGNOFF_ARGS) \
 	    > build/signoff/$(ECO_NAME).log 2>&1 & release_1_1=$$!; \
+	  signoff run signoff/$(G140_NAME).toml -j $(SIGNOFF_JOBS) --out $(G140_SIGNOFF_OUT) $(G140_SIGNOFF_ARGS) \
+	    > build/signoff/$(G140_NAME).log 2>&1 & release_1_2=$$!; \
 	  wait $$release_1_0 || status=1; \
 	  wait $$release_1_1 || status=1; \
-	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log; \
+	  wait $$release_1_2 || status=1; \
+	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log build/signoff/$(G140_NAME).log; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim || status=1; \
 	  $(MAKE) -k figures fill-exposure correlation || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
 	  $(MAKE) -k eco-check eco-netlist-checks || status=1; \
+	  $(MAKE) -k check-release-1.0 test-check-release-1.0 g140-check-lef || status=1; \
+	  $(MAKE) -k g140-check-floorplan g140-check-route g140-stages-routed g140-fanout || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=final g140-scan-sim g140-xprop-sim g140-equiv || status=1; \
+	  $(MAKE) -k g140-figures g140-fill-exposure g140-correlation || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
@@ -662,37 +677,80 @@ $(G140_SOURCE)/design.json: $(G140_BUILD)/source.stamp
 
 g140-source: $(G140_SOURCE)/design.json
 
-# Any target of the grade, such as g140-route or g140-views, in its copy
+# Any target of the grade, such as g140-route or g140-views, in its copy.
+# Its sign-off output is named for the timing correlation.
+G140_SIGNOFF_OUT = build/signoff/$(G140_NAME)
+
 g140-%: g140-source
-	$(MAKE) -C $(G140_SOURCE) BUILD_DIR=$(abspath $(G140_BUILD)) $*
+	$(MAKE) -C $(G140_SOURCE) BUILD_DIR=$(abspath $(G140_BUILD)) SIGNOFF_OUT=$(abspath $(G140_SIGNOFF_OUT)) $*
+
+# Views of release 1.2, committed in views/1.2. The grade's outline and pins
+# must equal those of release 1.1, so that a chip takes either view set
+# without changing its floorplan.
+G140_VIEWS = $(G140_BUILD)/views
+
+.PHONY: g140-views-commit g140-check-lef
+
+g140-views-commit:
+	@for view in $(COMMITTED_VIEWS); do \
+	  test -s $(G140_VIEWS)/$$view || { echo "missing view: $$view, run make g140-views first"; exit 1; }; done
+	mkdir -p views/1.2
+	cp $(addprefix $(G140_VIEWS)/,$(COMMITTED_VIEWS)) views/1.2/
+
+g140-check-lef:
+	python3 flow/check_lef_pins.py views/1.1/$(DESIGN_NAME).lef $(G140_VIEWS)/$(DESIGN_NAME).lef
 
 # ------------------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------------------
 
 # The test command of the repository. The function checks of the sign-off
-# command come first because they need only the sources. The flow then runs at
-# full size through detailed routing, and every check of the routed block, the
-# netlist simulations and the equivalence proof take its last netlist. The
-# routed netlist is also proved against the synthesized netlist and the RTL by
-# the sign-off command's equivalence checks. The release 1.1 ECO follows on the
-# routed block: its stage through routing with the router's checks, its views,
-# its netlist checks, and the sign-off command's lock, design, bench, frozen and
-# rebuilt checks on its configuration. Its coverage, mutants and equivalence
-# checks are left to make signoff.
-CI_JOBS ?= 8
+# command come first because they need only the sources. Release 1.0's flow
+# and that of release 1.2 (the 140 MHz grade) then run side by side at full
+# size through detailed routing, each in its own build folder at its own
+# thread count. ci-releases takes release 1.0's routed block and the release
+# 1.1 ECO on it: every check of the routed block, the netlist simulations and
+# the equivalence proof take its last netlist, and the routed netlist is also
+# proved against the synthesized netlist and the RTL by the sign-off
+# command's equivalence checks; the ECO's stage runs through routing with the
+# router's checks, its views, its netlist checks, and the sign-off command's
+# lock, design, bench, frozen and rebuilt checks on its configuration.
+# ci-grade runs beside it: the comparison of release 1.0's files with the
+# release commit, the grade's floorplan, route, stage and fanout checks, its
+# views and their pins against release 1.1's, and the sign-off command's
+# lock, design and bench checks on the grade's configuration. Left to make
+# signoff: the ECO's and the grade's coverage, mutants and equivalence
+# checks, the grade's netlist simulations, and the whole sign-off of all
+# three.
+CI_JOBS       ?= 8
+CI_GRADE_JOBS ?= 4
 
-.PHONY: test ci
+.PHONY: test ci ci-releases ci-grade
 
 test:
 	python3 -m unittest discover -s model
 	python3 -m unittest discover -s tests/netlist -p 'test_*.py'
+	python3 tests/check_lef_pins_test.py
 	$(MAKE) frame-sim test-frame-sim
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).function
 
 ci: test
-	$(MAKE) final
+	status=0; \
+	  $(MAKE) final & release_1_0=$$!; \
+	  $(MAKE) g140-final & release_1_2=$$!; \
+	  wait $$release_1_0 || status=1; \
+	  wait $$release_1_2 || status=1; \
+	  exit $$status
+	status=0; \
+	  mkdir -p build; \
+	  $(MAKE) ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) ci-releases || status=1; \
+	  wait $$grade || { status=1; echo "ci-grade failed"; }; \
+	  cat build/ci-grade.log; \
+	  exit $$status
+
+ci-releases:
 	$(MAKE) check-floorplan test-check
 	$(MAKE) check-route test-check-route stages-routed fanout
 	$(MAKE) views
@@ -709,3 +767,11 @@ ci: test
 	$(MAKE) eco-netlist-checks
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,frozen,rebuilt \
 	  -j $(CI_JOBS) --out build/signoff/$(ECO_NAME).function
+
+ci-grade:
+	$(MAKE) check-release-1.0 test-check-release-1.0
+	$(MAKE) g140-check-floorplan g140-check-route g140-stages-routed g140-fanout
+	$(MAKE) g140-views
+	$(MAKE) g140-check-lef
+	signoff run signoff/$(G140_NAME).toml --only lock,design,bench,rebuilt \
+	  -j $(CI_GRADE_JOBS) --out build/signoff/$(G140_NAME).function
