@@ -149,7 +149,7 @@ route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb $(ROUTE_COMMON) flow/eco.tcl flow/scale_spef.tcl,CHECK_CAP_SCALE FILL_CAP_FACTORS \
-	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE)
+	  FILL_SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(PNR_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1

@@ -303,3 +303,70 @@ neighbouring wires; PENDING reads 0 in the first hclk cycle after
 ``irq`` and the rule that a read after its rise finds ``STATUS`` in IDLE are
 restated for the error interrupt; the synchronized ``hresetn`` does not clear
 ``error_pending``, which is a level.
+
+5 Change 1.2 review
+===================
+
+Release 1.2, the 140 MHz grade of release 1.1, was reviewed in the same way
+by one reviewer, given the requirements and the plan with its section on the
+grade. The span, the port paths, the macro reads, the throughput figure
+(24,576 cells over 24,575 cycles of 7.14 ns, 140.06 M cells/s), the reset
+lengths and the static drop were found to hold at 7.14 ns. The findings are
+listed below, and the minor ones follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The 7.84 ns period is a literal in seven lines of the functional and
+       shift constraints, and the grade needs other layout settings too.
+       Editing the files that release 1.0 is built from, with defaults meant
+       to keep its behaviour, lets one default that evaluates differently
+       move release 1.0's database, and with it release 1.1's frozen check,
+       its goals and the rebuilt views.
+     - serious
+     - The grade has its own constraint files, its own settings file and its
+       own copies of the layout scripts that it changes, in ``grade140/``,
+       laid over a copy of the sources in its own build folder
+       (``make g140-source``). The files that release 1.0's database is built
+       from stay as at the release commit.
+     - ``make check-release-1.0`` in the landing check, which compares the 49
+       files with their sums at commit 7a167e2 and is seen to fail on a
+       changed file (``make test-check-release-1.0``); the release run's
+       rebuilt checks on the views of 1.0 and 1.1 and release 1.1's frozen
+       check
+   * - G2
+     - The fixed outline leaves no room under the 66% starting utilization:
+       release 1.0 started at 65.95%, and upsizing at a 9% shorter period
+       takes more than the 2,300 um2 left.
+     - serious
+     - The outline of release 1.0 binds (the locked die-area goal); the
+       starting utilization is reported beside 66% as a figure, and
+       routability in the outline is the ceiling.
+     - the grade's floorplan record in ``runs/g140-1.rst`` and
+       ``runs/g140-2.rst``: starting utilization 66.01%, the global route's
+       overflow against real tracks (none) and the router's DRC count
+   * - G3
+     - A second full-size flow with its checks roughly doubles the landing
+       check, which already took 34 minutes.
+     - serious
+     - The grade's flow runs beside release 1.0's, each in its own build
+       folder at its own thread count (8 and 6), and the grade's checks run
+       beside release 1.0's; the README states what the landing check leaves
+       to ``make signoff``.
+     - the landing check's time, recorded in the README
+
+The minor findings were taken into the plan: the cell ceiling of 220,000
+stays as the locked limit; the raw reset's bound runs from the port and pays
+the uncertainty and the recovery time, so the reset trees behind the
+synchronizers get a tighter aim (3.9 ns in place of 4.6 ns); with 15% more
+wire capacitance the worst evidence path needs about 0.69 ns, and the gain
+estimator's paths keep only 0.09 to 0.18 ns at 7.14 ns before fill, so both
+are read in the grade's runs and the repair for fill keeps a margin of its
+own.

@@ -212,6 +212,11 @@ export CHECK_CAP_SCALE = slow 1.12 fast 0.88
 # each corner's scale, in the timing of the fill exposure
 export FILL_CAP_FACTORS = 1.10 1.15
 
+# Grade: setup that the repair for fill keeps in hand at the largest of
+# FILL_CAP_FACTORS, for the difference between its timing and the fill
+# exposure of the final block (0.03 ns in the grade's first run)
+export FILL_SETUP_MARGIN = 0.10
+
 export ANTENNA_CELL   = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 
