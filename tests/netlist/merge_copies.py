@@ -13,6 +13,9 @@ from scan_chains import NAME, KEYWORDS, net_name, read_liberty, single_input  # 
 
 COPY = re.compile(r"^(.+)_copy(\d+)$")
 
+# Gates that a copy's input may pass before it meets its original's source
+GATE_DEPTH = 4
+
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -98,6 +101,43 @@ class Sources:
             inverted ^= repeater[1]
         raise ValueError(f"net {net} lies on a loop of buffers")
 
+    def equal(self, first, second, depth=GATE_DEPTH):
+        """Whether two nets carry the same function: the same source with the
+        same polarity, or outputs of the same pin of two combinational gates of
+        one kind (drive strength aside) whose inputs are equal in turn, to a
+        depth of gates. Timing repair clones a gate in front of a register copy,
+        so a copy's input can come from such a twin. The second value tells
+        whether either way passed a register copy."""
+        (first_root, first_inverted), first_through = self.source(first)
+        (second_root, second_inverted), second_through = self.source(second)
+        through = first_through or second_through
+        if (first_root, first_inverted) == (second_root, second_inverted):
+            return True, through
+        if first_inverted != second_inverted or depth == 0:
+            return False, through
+        first_driver = self.drivers.get(first_root)
+        second_driver = self.drivers.get(second_root)
+        if first_driver is None or second_driver is None:
+            return False, through
+        first_name, first_master, first_pin = first_driver
+        second_name, second_master, second_pin = second_driver
+        if first_pin != second_pin or not same_kind(self.cells, first_master, second_master):
+            return False, through
+        library = self.cells.get(first_master, {})
+        function = library.get(first_pin, {}).get("function", "")
+        if not function or any(pin.get("function") in ("IQ", "IQN") for pin in library.values()):
+            return False, through
+        first_pins = self.instances[first_name][1]
+        second_pins = self.instances[second_name][1]
+        for pin, info in sorted(library.items()):
+            if info.get("direction") != "input":
+                continue
+            same, pin_through = self.equal(first_pins.get(pin, ""), second_pins.get(pin, ""), depth - 1)
+            through |= pin_through
+            if not same:
+                return False, through
+        return True, through
+
     def constant(self, net):
         """Whether a net is tied, directly or through buffers."""
         (root, _), _ = self.source(net)
@@ -156,8 +196,9 @@ def merge(text, cells, buffer_cell, buffer_input, buffer_output,
             continue
 
         # Every input must come from the same source with the same polarity,
-        # through buffers, inverters and other copies only, so the copy loads
-        # what the original loads at every edge. A source behind another copy
+        # through buffers, inverters and other copies only, or from twin gates
+        # whose inputs do (Sources.equal), so the copy loads what the original
+        # loads at every edge. A source behind another copy
         # is the same only once that copy holds its original's state, which a
         # shared reset ensures, so a copy without a reset may not use one. The
         # scan data input, which the chains link anywhere, is left out while
@@ -168,10 +209,11 @@ def merge(text, cells, buffer_cell, buffer_input, buffer_output,
         for pin, info in sorted(library.items()):
             if info.get("direction") != "input" or (pin == scan_data_pin and scan_held):
                 continue
-            copy_source, copy_through = sources.source(pins.get(pin, ""))
-            original_source, original_through = sources.source(original_pins.get(pin, ""))
-            through_copies |= copy_through or original_through
-            if copy_source != original_source:
+            copy_source, _ = sources.source(pins.get(pin, ""))
+            original_source, _ = sources.source(original_pins.get(pin, ""))
+            same, through = sources.equal(pins.get(pin, ""), original_pins.get(pin, ""))
+            through_copies |= through
+            if not same:
                 different.append(f"{pin} from {copy_source[0]}{' inverted' if copy_source[1] else ''}"
                                  f" against {original_source[0]}"
                                  f"{' inverted' if original_source[1] else ''}")

@@ -166,6 +166,39 @@ class MergeTest(unittest.TestCase):
         self.assertIn("buf_1 r$_DFF_P__copy1_Q_merged (.A(q), .X(q_copy));", merged)
         self.assertIn(ORIGINAL, merged)
 
+    def test_copy_behind_twin_gate(self):
+        twin = " buf_1 a_buffer (.A(a), .X(a_buf));\n and2_1 gate_twin (.A(a_buf), .B(b), .X(d_twin));\n"
+        _, copies, _, _, errors = self.run_merge(ORIGINAL, twin, copy(data="d_twin"))
+        self.assertEqual((errors, copies), ([], 1))
+
+    def test_copy_behind_twin_gate_with_other_input(self):
+        twin = " and2_1 gate_twin (.A(a), .B(clk), .X(d_twin));\n"
+        _, _, _, _, errors = self.run_merge(ORIGINAL, twin, copy(data="d_twin"))
+        self.assertEqual(len(errors), 1)
+        self.assertIn("D from d_twin against d", errors[0])
+
+    def test_copy_behind_twin_register(self):
+        other = " inv_1 invert_a (.A(a), .Y(a_n));\n inv_1 invert_b (.A(a_n), .Y(a_p));\n" \
+                " sdff_1 other_reg (.Q(d_reg), .CLK(clk), .RESET_B(rst_n), .SCD(a), .D(d), .SCE(scan_en));\n" \
+                " sdff_1 other_reg_twin (.Q(d_reg2), .CLK(clk), .RESET_B(rst_n), .SCD(a), .D(d), .SCE(scan_en));\n"
+        # Registers with equal inputs are not followed: only gates are.
+        first = ORIGINAL.replace(".D(d)", ".D(d_reg)")
+        _, _, _, _, errors = self.run_merge(first, other, copy(data="d_reg2"))
+        self.assertEqual(len(errors), 1)
+        self.assertIn("D from d_reg2 against d_reg", errors[0])
+
+    def test_copy_behind_gate_twin_too_deep(self):
+        chain = " and2_1 deep_1 (.A(a), .B(b), .X(e1));\n and2_1 deep_2 (.A(e1), .B(b), .X(e2));\n" \
+                " and2_1 deep_3 (.A(e2), .B(b), .X(e3));\n and2_1 deep_4 (.A(e3), .B(b), .X(e4));\n" \
+                " and2_1 deep_5 (.A(e4), .B(b), .X(e5));\n" \
+                " and2_1 twin_1 (.A(a), .B(b), .X(f1));\n and2_1 twin_2 (.A(f1), .B(b), .X(f2));\n" \
+                " and2_1 twin_3 (.A(f2), .B(b), .X(f3));\n and2_1 twin_4 (.A(f3), .B(b), .X(f4));\n" \
+                " and2_1 twin_5 (.A(f4), .B(b), .X(f5));\n"
+        first = ORIGINAL.replace(".D(d)", ".D(e5)")
+        _, _, _, _, errors = self.run_merge(first, chain, copy(data="f5"))
+        self.assertEqual(len(errors), 1)
+        self.assertIn("D from f5 against e5", errors[0])
+
     def test_other_drive_strength(self):
         _, copies, _, _, errors = self.run_merge(ORIGINAL, copy(master="sdff_2"))
         self.assertEqual((errors, copies), ([], 1))
