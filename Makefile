@@ -366,9 +366,12 @@ correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correl
 # netlists (scan shift, four-state reset and equivalence of the routed
 # netlist). The checks run even when sign-off fails, and the target fails if
 # any does. Release 1.0's and the grade's flows run side by side, each in its
-# own build folder at its own thread count. The three releases are then
-# signed off side by side, each with SIGNOFF_JOBS jobs, which keeps three DRC
-# decks (about 5 GB each) within the machine's memory.
+# own build folder at its own thread count. The sign-off runs then go in two
+# lanes of SIGNOFF_JOBS jobs each, release 1.0 and then the ECO in one, the
+# grade in the other: one run holds about 9 to 11 GB in its own process and
+# up to 10 GB more in its DRC decks and timing sessions, so three side by
+# side would not fit in 48 GB (a third job beside two runs was killed for
+# memory once), while two do.
 SIGNOFF_JOBS ?= 4
 # --record writes the figures of a passing run to runs/signoff.csv. The ECO's
 # and the grade's runs take ECO_SIGNOFF_ARGS and G140_SIGNOFF_ARGS, by
@@ -390,14 +393,13 @@ signoff:
 	$(MAKE) eco-views
 	status=0; \
 	  mkdir -p build/signoff; \
-	  signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
-	    > build/signoff/$(DESIGN_NAME).log 2>&1 & release_1_0=$$!; \
-	  signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_NAME) $(ECO_SIGNOFF_ARGS) \
-	    > build/signoff/$(ECO_NAME).log 2>&1 & release_1_1=$$!; \
+	  { signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
+	      > build/signoff/$(DESIGN_NAME).log 2>&1; first=$$?; \
+	    signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_NAME) $(ECO_SIGNOFF_ARGS) \
+	      > build/signoff/$(ECO_NAME).log 2>&1 && exit $$first; } & releases_1_0_and_1_1=$$!; \
 	  signoff run signoff/$(G140_NAME).toml -j $(SIGNOFF_JOBS) --out $(G140_SIGNOFF_OUT) $(G140_SIGNOFF_ARGS) \
 	    > build/signoff/$(G140_NAME).log 2>&1 & release_1_2=$$!; \
-	  wait $$release_1_0 || status=1; \
-	  wait $$release_1_1 || status=1; \
+	  wait $$releases_1_0_and_1_1 || status=1; \
 	  wait $$release_1_2 || status=1; \
 	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log build/signoff/$(G140_NAME).log; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
