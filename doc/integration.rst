@@ -375,3 +375,43 @@ to the evidence queue registers, where the margin shrinks by 0.60 ns at
 block below zero. The chip's fill step should keep its shapes at the kit's
 minimum density over the block, and the block should be timed again with the
 chip's extracted fill.
+
+11 Release 1.2: the 140 MHz grade
+=================================
+
+Release 1.2 is the function of release 1.1 with core_clk at 7.14 ns
+(140.06 MHz). Its ports, pin positions and outline are those of releases 1.0
+and 1.1 (``make g140-check-lef`` holds its abstract's outline and 1,404 pins
+equal to release 1.1's), so a chip takes it in place of release 1.1 without
+changing its floorplan. What the chip changes to take the grade:
+
+* **Clock.** core_clk runs at up to 140 MHz (7.14 ns), with the same
+  uncertainty and OCV as before; hclk stays at 100 MHz and scan shift at
+  25 MHz. The port budgets stay in ns (section 2), so the chip keeps 3.1 ns
+  for the fetch engine and 3.5 ns for the compositor and the lane fitter as
+  before, and the block keeps less of each period inside. The core scan ports
+  take 25% of 7.14 ns, 1.785 ns, in functional mode. The bound on the clock
+  crossings and the raw core reset is one core period, 7.14 ns.
+* **Views.** The grade's views are committed in ``views/1.2`` with the names
+  of release 1.0 and rebuilt by ``make g140-views`` in
+  ``build/hepatica_bev_140/views``: abstract LEF, Liberty at the slow and fast
+  corners, and the SDC of both modes. The abstract's outline and pins equal
+  release 1.1's; its antenna figures differ, since the block was routed again.
+  The models and constraints belong to the grade's database only, and the
+  views of one release must not be mixed with those of another. The routed
+  netlist has new scan chains: 16 core_clk chains of 916 or 917 flops and the
+  hclk chain of 98, on the same scan ports.
+* **Throughput and latency.** 140.06 M cells/s at 4 lanes when the fetch
+  engine keeps pace, and 9 cycles, 64.3 ns, from the return beat with a
+  cell's last sample to its output. A frame of 768 x 1024 cells is active for
+  5.62 ms, so the fetch engine must sustain the higher request rate for that
+  time.
+* **Power and IR.** The power at the workload and the static drop are given
+  in the README's table of release 1.2, from the grade's sign-off run. The
+  grid and the supply pins are those of release 1.0, and the chip's straps
+  land on the same TopMetal2 straps.
+* **Metal fill.** The grade's routed block keeps +0.119 ns of setup at the
+  slow corner with 10% more wire capacitance and +0.066 ns with 15% (run
+  g140-2, ``make g140-fill-exposure``); the worst path with fill is in the
+  gain estimator, and the densities are those of a block without fill, as in
+  section 10.

@@ -172,3 +172,46 @@ following points are added.
 * The ECO's figures were recorded in run release-1.1 with ``--record``,
   which cannot be combined with ``--release``, and no run of the ECO with the
   release bars has been made yet.
+
+6 Release 1.2
+=============
+
+Release 1.2 of ``hepatica_bev`` is the 140 MHz grade of release 1.1: the same
+function, implemented again from synthesis with core_clk at 7.14 ns
+(140.06 MHz), in the outline of release 1.0 with the same ports and pin
+positions. Its layout is that of run g140-2 (``runs/g140-2.rst``).
+
+6.1 Change at the ports
+-----------------------
+
+No port, pin, mode, register or memory changes against release 1.1, and the
+function is release 1.1's: the RTL, model, cases and testbench are those of
+release 1.1, and the testbench runs unchanged with the grade's period. The
+grade raises core_clk to 140 MHz: 140.06 M cells/s at 4 lanes and 9 cycles
+(64.3 ns) of latency. The port budgets stay in ns, and the bound on the
+crossings and the raw core reset becomes 7.14 ns. The Hepatica-BEV
+Integration Notes, section 11, say what a chip changes to take the grade.
+
+6.2 Views
+---------
+
+The grade's views are committed in ``views/1.2`` with the names of release
+1.0 and rebuilt by ``make g140-views``. The abstract's outline and pins equal
+those of release 1.1 (``make g140-check-lef``); its antenna figures, the
+Liberty models and the constraints are the grade's own. The routed netlist
+has its own scan chains: 16 core_clk chains of 916 or 917 flops and the hclk
+chain of 98.
+
+6.3 How it is built
+-------------------
+
+The files that release 1.0's database is built from are unchanged, and ``make
+check-release-1.0`` compares them with the release commit. The grade's own
+files stand in ``grade140/``: its constraints (``func.sdc``, ``shift.sdc``),
+its settings file, its copies of the stage-balance check and of the routed
+ECO stage, and a patch of the design file. ``make g140-source`` lays them over
+a copy of release 1.1's sources in ``build/hepatica_bev_140/source``, and
+``make g140-TARGET`` runs any target there. Its settings differ from release
+1.0's in the aim of the reset trees (3.9 ns), the margin of the repair for
+fill (0.10 ns) and the thread count (6); the Hepatica-BEV Specification,
+section 21, derives them.

@@ -970,3 +970,127 @@ The frozen check holds ports, pin shapes and order, the outline, the placement
 and the clock tree to release 1.0. Its exceptions are the four new clock sinks
 and the new leaf buffer.
 
+
+21 Release 1.2: the 140 MHz grade
+=================================
+
+21.1 Grade
+----------
+
+Release 1.2 is the function of release 1.1 with core_clk at 7.14 ns
+(140.06 MHz), for chips that run the compute clock at 140 MHz. It is a new
+implementation of release 1.1's source from synthesis on, in the outline of
+release 1.0 with the same ports and pin positions, so that a chip can take
+either view set without changing its floorplan. The RTL, the model, the cases
+and the testbench are those of release 1.1; the testbench runs unchanged with
+the grade's period. No RTL change was needed. Releases 1.0 and 1.1 stay
+buildable and signed off beside it, and the files that release 1.0's database
+is built from stay as at its release commit: the grade's constraints, its
+settings file and its copies of the layout scripts that it changes stand in
+``grade140/``, and make lays them over a copy of the sources in the grade's
+own build folder.
+
+=========================  =======================  ===========================
+Item                       Releases 1.0 and 1.1     Release 1.2
+=========================  =======================  ===========================
+core_clk, functional       7.84 ns                  7.14 ns, uncertainty 0.24 /
+                                                    0.05 ns, 5% OCV
+hclk, scan shift           10 ns, 40 ns             unchanged
+Port budgets               fetch 3.1 ns,            unchanged in ns
+                           compositor and lane
+                           fitter 3.5 ns, AHB
+                           5.0 ns of hclk
+Core scan port budgets     1.96 ns (25%)            1.785 ns (25% of 7.14 ns)
+Crossings and raw resets   7.84 ns                  7.14 ns
+Throughput, latency        127.5 M cells/s,         140.0 M cells/s, 9 cycles
+                           9 cycles
+Stage balance              1.96 ns                  1.785 ns
+Outline, ports, pins       2467.20 x 1905.12 um     the same
+=========================  =======================  ===========================
+
+21.2 Sizes and margins
+----------------------
+
+The main figures of section 18, derived again for 7.14 ns:
+
+========================  ================================================  ==================
+Item                      Derivation                                        Figure
+========================  ================================================  ==================
+Delivered, 4 lanes        1 cell a cycle at 140.06 MHz                      140.06 M cells/s
+Bench figure              24,576 cells over 24,575 cycles of 7.14 ns        140.06 M cells/s
+Frame, active             786,432 cycles of 7.14 ns                         5.62 ms
+Frame, blanking           16.67 ms - 5.62 ms                                11.05 ms
+Latency                   R0 to R9, 9 cycles of 7.14 ns                     64.3 ns
+Stage balance             25% of 7.14 ns                                    1.785 ns
+Stage margin              7.14 - 0.24 - 5.5, before OCV and skew            1.4 ns
+Evidence row update       unchanged in cycles: at most 33 words while the   about 100 cycles
+                          256 sums of a row arrive over 512 cycles          (estimate)
+========================  ================================================  ==================
+
+The port budgets stay in ns, so the block keeps less of each core_clk
+period:
+
+=========================================  ========  ===============  ===============
+Interface                                  External  Inside, 7.84 ns  Inside, 7.14 ns
+=========================================  ========  ===============  ===============
+Fetch engine inputs and outputs            3.1 ns    4.50 ns          3.80 ns
+Compositor and lane fitter outputs         3.5 ns    4.10 ns          3.40 ns
+Core scan ports, functional mode           25%       5.64 ns          5.12 ns
+AHB inputs and outputs                     5.0 ns    4.76 ns          4.76 ns
+All ports in shift mode                    10 ns     29.8 ns          29.8 ns
+=========================================  ========  ===============  ===============
+
+The grade's settings differ from release 1.0's as follows; each is marked
+"Grade:" in ``grade140/flow/config.mk``.
+
+=====================  =========  ========  ===================================================
+Setting                1.0, 1.1   Grade     Derivation
+=====================  =========  ========  ===================================================
+``RESET_TREE_AIM``     4.6 ns     3.9 ns    the raw reset of scan shift needs about 2.7 ns
+                                            from its pin to the synchronizers' bypass, within
+                                            one period less about 0.3 ns of recovery time and
+                                            the 0.24 ns of uncertainty: 7.14 - 0.3 - 0.24 -
+                                            2.7 = 3.9 ns for the trees behind the synchronizer
+                                            flops while repair runs
+``FILL_SETUP_MARGIN``  none (0)   0.10 ns   the routed ECO stage's repair for 15% more wire
+                                            capacitance read the grade's first block 0.05 ns
+                                            better in its own session than the saved
+                                            database did (run g140-1); the stage aims at
+                                            0.05 ns plus that difference
+``FLOW_THREADS``       8          6         the grade's flow runs beside release 1.0's in the
+                                            landing check, each at a fixed count
+=====================  =========  ========  ===================================================
+
+The other margins hold as derived in section 18. The routed setup margin of
+1.0 ns for fill is kept. The hold margins are unchanged, since hold does
+not depend on the period.
+
+The outline of release 1.0 binds the grade. Synthesis at 7.14 ns gave
+96,805 cells and 2,287 um2 more cell area than release 1.0's, so the grade
+starts at 66.01% of the core against the 66% of the requirements, a figure
+and not a bar. Routability in the outline is the ceiling: the grade's global
+route left no edge over the layers' real tracks and the router no violation
+(runs g140-1 and g140-2).
+
+21.3 Paths at 7.14 ns
+---------------------
+
+At placement, with ideal clocks, the worst functional setup slack of each
+group of endpoints was (run g140-1):
+
+=============================  =============  =============
+Group                          1.0, 7.84 ns   1.2, 7.14 ns
+=============================  =============  =============
+Gain estimator                 1.070 ns       0.547 ns
+Weights FIFO head (R0)         1.229 ns       0.586 ns
+Evidence cell index, old word  1.682 ns       1.289 ns
+Span R1 to R9                  1.905 ns       1.322 ns
+Evidence queue                 1.863 ns       1.387 ns
+=============================  =============  =============
+
+The head path is set by the dual-port SRAM's read (5.56 ns from clock to
+output at the slow corner), and the gain estimator's sums are logic-deep.
+The evidence queue, the wire-heavy path of release 1.0, keeps 1.39 ns, so it
+needs no region against the evidence macros at this period. The routed
+figures and the timing with the chip's metal fill are given in the README
+and in the records of runs g140-2 and release-1.2.

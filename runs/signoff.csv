@@ -15,6 +15,22 @@ hepatica_bev,setup_slack_ns,0.323085
 hepatica_bev,synth_cells,96283
 hepatica_bev,timed_endpoints,68264
 hepatica_bev,wire_length_um,5.94887e+06
+hepatica_bev_140,bench_latency_cycles,9
+hepatica_bev_140,bench_mcells_per_s,140.062
+hepatica_bev_140,cell_area_um2,1.89404e+06
+hepatica_bev_140,core_area_um2,4.07917e+06
+hepatica_bev_140,die_area_um2,4.70031e+06
+hepatica_bev_140,excepted_endpoints,8856
+hepatica_bev_140,exceptions,18
+hepatica_bev_140,hold_slack_ns,0.102299
+hepatica_bev_140,max_delays_ns,7.14
+hepatica_bev_140,multicycles,3
+hepatica_bev_140,period_ns,7.14
+hepatica_bev_140,power_mw,104.992
+hepatica_bev_140,setup_slack_ns,0.171052
+hepatica_bev_140,synth_cells,96794
+hepatica_bev_140,timed_endpoints,68287
+hepatica_bev_140,wire_length_um,5.89097e+06
 hepatica_bev_eco1,bench_latency_cycles,9
 hepatica_bev_eco1,bench_mcells_per_s,127.556
 hepatica_bev_eco1,cell_area_um2,1.88271e+06
