@@ -702,6 +702,15 @@ g140-views-commit:
 g140-check-lef:
 	python3 flow/check_lef_pins.py views/1.1/$(DESIGN_NAME).lef $(G140_VIEWS)/$(DESIGN_NAME).lef
 
+# The grade's routed picture, beside release 1.0's in runs/
+.PHONY: g140-picture
+
+g140-picture: runs/$(G140_NAME)_routed.png
+
+runs/$(G140_NAME)_routed.png: $(G140_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $(G140_BUILD)/final.def) PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+	  $(VIEW_RUN) flow/picture.tcl > $(G140_BUILD)/picture_routed.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------------------

@@ -72,7 +72,8 @@ both modes at three corners, the rebuilt views and the goals, die area
 included. The project's own checks passed in the same run: route checks,
 stage balance, fanout, the scan shift simulation through every flop with its
 failing case, the four-state reset simulation, and the equivalence proof of
-the routed netlist. ``signoff/pending`` is empty.
+the routed netlist. The list of open items (``signoff/pending`` at release
+1.0, ``tb/pending`` since release 1.2) is empty.
 
 4 Open
 ======
@@ -215,3 +216,52 @@ a copy of release 1.1's sources in ``build/hepatica_bev_140/source``, and
 1.0's in the aim of the reset trees (3.9 ns), the margin of the repair for
 fill (0.10 ns) and the thread count (6); the Hepatica-BEV Specification,
 section 21, derives them.
+
+6.4 Closed and open
+-------------------
+
+In run g140-2 the grade's whole sign-off run with ``--record`` ended SIGNOFF
+PASS (30 checks): function (bench at 7.14 ns, 140.06 M cells/s and 9 cycles,
+coverage 98.6% and 97.8%, mutants 27 of 30 and 20 of 20, gate-level
+simulation 24 of 24), logic (equivalence to its synthesized netlist and to
+release 1.1's RTL, structure, crossings), layout, the kit's DRC and LVS
+decks, timing in both modes at three corners (setup +0.171 ns, hold
++0.102 ns), power 104.99 mW, IR drop 0.15%, the goals from its locked limits,
+and the rebuilt views of 1.2. The project's checks passed on the grade's
+routed block: route checks, stage spread 1.367 ns (limit 1.785 ns), fanout
+25 sinks, 14,766 scan flops on 17 balanced chains, scan shift, four-state
+reset, the equivalence proof, the outline and pins against release 1.1, and
++0.066 ns of setup with 15% more wire capacitance. The grade's run with the
+release bars is part of run release-1.2.
+
+The open points of releases 1.0 (section 4) and 1.1 (section 5.4) stay open
+for release 1.2. The following points are added.
+
+* The grade's worst functional path is the weights FIFO's read from its
+  dual-port SRAM into a copy of the head register, at +0.171 ns; the macro's
+  access time of 5.56 ns at the slow corner sets it, so a faster part of the
+  chip's corner spread has little room there.
+* The routed ECO stage's own timing with fill read the grade's first block
+  0.05 ns better than the saved database did, and the cause is not known.
+  The stage's margin of 0.10 ns covers the difference measured in one run;
+  the fill exposure of the final block is the figure that counts.
+* The worst path with 15% more wire capacitance is in the gain estimator,
+  with +0.066 ns (+0.119 ns at 10%): a chip whose fill adds more than about
+  20% to the wire capacitance there can take the block below zero, as for
+  release 1.0's evidence path.
+* The starting utilization, 66.01%, lies over the 66% of the requirements,
+  which the grade reports as a figure; the outline of release 1.0 binds.
+* The skew of the core clock at the registers is 0.537 ns at the slow
+  corner, against 0.368 ns in release 1.0, with the clock gates' branches at
+  its ends; the ports' skew is 0.090 ns.
+* The landing check runs the grade's lock, design, bench and rebuilt checks,
+  its flow and the project's route, stage, fanout and floorplan checks, but
+  leaves its coverage, mutants and sign-off equivalence checks, its netlist
+  simulations and its equivalence proof to ``make signoff``.
+* The comparison with release 1.0's commit covers the 49 files that its
+  stages read. The Makefile is not compared, since it gained the later
+  releases' targets; the rebuilt views of release 1.0 and the frozen check of
+  release 1.1 in the release run cover what it drives.
+* The merge of register copies ahead of the equivalence proof now follows
+  twin gates up to four deep; a clone deeper than that stops the proof, which
+  then fails rather than passes.
