@@ -406,12 +406,17 @@ changing its floorplan. What the chip changes to take the grade:
   cell's last sample to its output. A frame of 768 x 1024 cells is active for
   5.62 ms, so the fetch engine must sustain the higher request rate for that
   time.
-* **Power and IR.** The power at the workload and the static drop are given
-  in the README's table of release 1.2, from the grade's sign-off run. The
-  grid and the supply pins are those of release 1.0, and the chip's straps
-  land on the same TopMetal2 straps.
+* **Power and IR.** At the workload and the typical corner the grade takes
+  104.99 mW (22.1 mW of it in the clock tree), against 96.46 mW for release
+  1.1, and its static drop is 0.15% of the supply on the worst rail, fed over
+  every TopMetal2 strap (run g140-2). The grid and the supply pins are those
+  of release 1.0, so the chip's straps land on the same TopMetal2 straps; the
+  chip's supply must carry about 9% more current at 140 MHz.
 * **Metal fill.** The grade's routed block keeps +0.119 ns of setup at the
   slow corner with 10% more wire capacitance and +0.066 ns with 15% (run
   g140-2, ``make g140-fill-exposure``); the worst path with fill is in the
-  gain estimator, and the densities are those of a block without fill, as in
-  section 10.
+  gain estimator. The densities are those of a block without fill, as in
+  section 10: every layer from Activ to TopMetal2 but GatPoly lies below its
+  minimum (Metal5 13.39% against 35%, TopMetal2 9.84% against 25%, run
+  density-3, ``make g140-density``), so the chip's fill step must fill over
+  the grade as over release 1.0.
