@@ -48,6 +48,7 @@ slacks are the flow's own against that period, and row rel-1.1b is release
 (``release-1.1b.rst``). The sign-off command writes it with
 ``--record`` and compares each later whole run against it.
 
-Runs density-1 and density-2 measured the layer densities of the GDS of runs
-route-7 and route-9 with the kit's deck (``density-1.rst``,
-``density-2.rst``). They are not layout runs and have no row above.
+Runs density-1, density-2 and density-3 measured the layer densities of the
+GDS of runs route-7, route-9 and g140-2 with the kit's deck
+(``density-1.rst``, ``density-2.rst``, ``density-3.rst``). They are not
+layout runs and have no row above.
