@@ -171,8 +171,9 @@ following points are added.
   check says nothing about it. Two faults planted by hand in the new logic
   (``irq`` without the error term, an unreset ENABLE) each failed the bench.
 * The ECO's figures were recorded in run release-1.1 with ``--record``,
-  which cannot be combined with ``--release``, and no run of the ECO with the
-  release bars has been made yet.
+  which cannot be combined with ``--release``. Its run with the release bars
+  was lost to the machine's memory in run release-1.1b and made in run
+  release-1.2: SIGNOFF PASS, 32 checks, the same figures.
 
 6 Release 1.2
 =============
@@ -231,8 +232,10 @@ and the rebuilt views of 1.2. The project's checks passed on the grade's
 routed block: route checks, stage spread 1.367 ns (limit 1.785 ns), fanout
 25 sinks, 14,766 scan flops on 17 balanced chains, scan shift, four-state
 reset, the equivalence proof, the outline and pins against release 1.1, and
-+0.066 ns of setup with 15% more wire capacitance. The grade's run with the
-release bars is part of run release-1.2.
++0.066 ns of setup with 15% more wire capacitance. Run release-1.2
+(``runs/release-1.2.rst``) signed off all three releases from a clean
+checkout with the release bars: the grade ended SIGNOFF PASS with 31
+checks, the record check included, with the figures of run g140-2.
 
 The open points of releases 1.0 (section 4) and 1.1 (section 5.4) stay open
 for release 1.2. The following points are added.

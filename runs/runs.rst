@@ -34,6 +34,7 @@ rel-1.1    both releases, whole runs, PASS     0.827     0.000   0.047     0    
 rel-1.1b   release bars: 1.0 PASS, ECO killed  0.827     0.000   0.047     0         0      3,271,714 (80.2%)
 g140-1     grade GDS, sign-off timing only     0.192     0.000   0.105     0         0      3,283,027 (80.5%)
 g140-2     grade GDS, whole sign-off run, PASS 0.192     0.000   0.105     0         0      3,283,045 (80.5%)
+rel-1.2    three releases, release bars, PASS  0.192     0.000   0.105     0         0      3,283,045 (80.5%)
 =========  ==================================  ========  ======  ========  ========  =====  ==================
 
 Trials in a scratch folder between these runs are not listed, except where a
@@ -45,7 +46,8 @@ release-1.1, row rel-1.1 above, for the ECO, run g140-2 for the 140 MHz
 grade). Rows g140-1 and g140-2 are the grade's layouts at 7.14 ns; their
 slacks are the flow's own against that period, and row rel-1.1b is release
 1.1's run with the release bars, whose ECO run was killed for memory
-(``release-1.1b.rst``). The sign-off command writes it with
+(``release-1.1b.rst``). Row rel-1.2 is run release-1.2, the three releases
+from a clean checkout with the release bars; its slacks are the grade's. The sign-off command writes it with
 ``--record`` and compares each later whole run against it.
 
 Runs density-1, density-2 and density-3 measured the layer densities of the
