@@ -60,7 +60,8 @@ FLOORPLAN_SETTINGS = LANES DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT_RATIO
                      WEIGHTS_MACROS GRID_MACROS PARTIAL_MACROS PIN_LAYERS_HORIZONTAL \
                      PIN_LAYERS_VERTICAL PIN_CORNER_KEEPOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM2_WIDTH STRAP_TM2_PITCH \
-                     MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SCAN_CELLS DONT_USE_CELLS PNR_EXE
+                     MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SCAN_CELLS DONT_USE_CELLS REMAP_NORTH_MACROS \
+                     REMAP_SHELF_CHANNEL PNR_EXE
 
 $(BUILD)/2_floorplan.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -710,6 +711,64 @@ g140-picture: runs/$(G140_NAME)_routed.png
 runs/$(G140_NAME)_routed.png: $(G140_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(abspath $(G140_BUILD)/final.def) PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
 	  $(VIEW_RUN) flow/picture.tcl > $(G140_BUILD)/picture_routed.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Release 1.3: the two-lane derivative hepatica_bev_l2
+# ------------------------------------------------------------------------------
+
+# The derivative is release 1.1's source at LANES = 2 under its own top,
+# hepatica_bev_l2, implemented from synthesis in an outline of its own. Its
+# source copy is built as the grade's: the project's files with the patches
+# of eco/, then every file of l2/ laid over them at the same path, then the
+# patches of l2/ in name order. l2-TARGET runs any target of the project in
+# that copy, with the derivative's build folder.
+L2_NAME    = $(DESIGN_NAME)_l2
+L2_BUILD   = build/$(L2_NAME)
+L2_SOURCE  = $(L2_BUILD)/source
+L2_COPIED  = Makefile flow constraints tools rtl tb model tests design.json
+L2_OWN     = $(shell find l2 -type f ! -name '*.patch' ! -name '*.rst' | sort)
+L2_PATCHES = $(sort $(wildcard l2/*.patch))
+
+$(L2_BUILD)/source.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(L2_PATCHES) $(L2_OWN) \
+	  $(shell find $(filter-out Makefile design.json,$(L2_COPIED)) -type f | sort) Makefile design.json,L2_COPIED)
+
+$(L2_SOURCE)/design.json: $(L2_BUILD)/source.stamp
+	rm -rf $(L2_SOURCE)
+	@for path in $(L2_COPIED); do \
+	  mkdir -p $(L2_SOURCE)/$$(dirname $$path) && cp -r $$path $(L2_SOURCE)/$$path || exit 1; done
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(L2_SOURCE) < $$patch || exit 1; done
+	@for file in $(patsubst l2/%,%,$(L2_OWN)); do \
+	  echo "derivative's own $$file"; mkdir -p $(L2_SOURCE)/$$(dirname $$file) && \
+	  cp l2/$$file $(L2_SOURCE)/$$file || exit 1; done
+	@for patch in $(L2_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(L2_SOURCE) < $$patch || exit 1; done
+	sed -i -e 's,"\(rtl\|tb\|model\|tests\)/,"$(L2_SOURCE)/\1/,' $(L2_SOURCE)/design.json
+
+.PHONY: l2-source
+
+l2-source: $(L2_SOURCE)/design.json
+
+# The derivative's RTL at four lanes must equal release 1.1's: the patched
+# sources are synthesized at LANES = 4 under release 1.0's top, and the
+# project's equivalence proof compares that netlist with release 1.1's RTL.
+L2_LANES4 = $(L2_BUILD)/lanes4
+
+.PHONY: l2-rtl-equiv
+
+l2-rtl-equiv: l2-source eco-source
+	$(MAKE) synth BUILD_DIR=$(L2_LANES4) \
+	  RTL_FILES="$$(ls $(L2_SOURCE)/rtl/*.sv | grep -v '/$(L2_NAME).sv$$' | sort | tr '\n' ' ')"
+	$(MAKE) -o $(L2_LANES4)/synth.v equiv NETLIST_BUILD=$(L2_LANES4) SYNTH_STAGES=$(L2_LANES4)/synth_stages \
+	  CHECK_NETLIST=$(L2_LANES4)/synth.v RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
+
+L2_SIGNOFF_OUT = build/signoff/$(L2_NAME)
+
+l2-%: l2-source
+	$(MAKE) -C $(L2_SOURCE) BUILD_DIR=$(abspath $(L2_BUILD)) SIGNOFF_OUT=$(abspath $(L2_SIGNOFF_OUT)) $*
 
 # ------------------------------------------------------------------------------
 # Landing check
