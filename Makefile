@@ -362,56 +362,65 @@ correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correl
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: every stage to GDS of release 1.0, of the release 1.1
-# ECO on it and of release 1.2 (the 140 MHz grade), the whole sign-off command
-# on each, then the project's own checks of the three routed blocks and their
-# netlists (scan shift, four-state reset and equivalence of the routed
-# netlist). The checks run even when sign-off fails, and the target fails if
-# any does. Release 1.0's and the grade's flows run side by side, each in its
-# own build folder at its own thread count. The sign-off runs then go in two
-# lanes of SIGNOFF_JOBS jobs each, release 1.0 and then the ECO in one, the
-# grade in the other: one run holds about 9 to 11 GB in its own process and
-# up to 10 GB more in its DRC decks and timing sessions, so three side by
-# side would not fit in 48 GB (a third job beside two runs was killed for
-# memory once), while two do.
+# ECO on it, of release 1.2 (the 140 MHz grade) and of release 1.3 (the
+# two-lane derivative), the whole sign-off command on each, then the
+# project's own checks of the four routed blocks and their netlists (scan
+# shift, four-state reset and equivalence of the routed netlist). The checks
+# run even when sign-off fails, and the target fails if any does. The flows
+# go in two lanes, each build folder at its own thread count: release 1.0 and
+# then the ECO on it in one, the grade and then the derivative in the other.
+# The sign-off runs then go in two lanes of SIGNOFF_JOBS jobs each, release
+# 1.0 and then the ECO in one, the grade and then the derivative in the
+# other: one run holds about 9 to 11 GB in its own process and up to 10 GB
+# more in its DRC decks and timing sessions, so three side by side would not
+# fit in 48 GB (a third job beside two runs was killed for memory once),
+# while two do.
 SIGNOFF_JOBS ?= 4
-# --record writes the figures of a passing run to runs/signoff.csv. The ECO's
-# and the grade's runs take ECO_SIGNOFF_ARGS and G140_SIGNOFF_ARGS, by
-# default the same as release 1.0's.
+# --record writes the figures of a passing run to runs/signoff.csv. The
+# ECO's, the grade's and the derivative's runs take ECO_SIGNOFF_ARGS,
+# G140_SIGNOFF_ARGS and L2_SIGNOFF_ARGS, by default the same as release
+# 1.0's.
 SIGNOFF_ARGS      ?=
 ECO_SIGNOFF_ARGS  ?= $(SIGNOFF_ARGS)
 G140_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+L2_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G140_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G140_BUILD) $(L2_BUILD)
 	status=0; \
-	  $(MAKE) gds views & release_1_0=$$!; \
-	  $(MAKE) g140-gds g140-views & release_1_2=$$!; \
-	  wait $$release_1_0 || status=1; \
-	  wait $$release_1_2 || status=1; \
+	  { $(MAKE) gds views && $(MAKE) eco-synth && $(MAKE) eco-gds && $(MAKE) eco-views; } & releases_1_0_and_1_1=$$!; \
+	  { $(MAKE) g140-gds g140-views && $(MAKE) l2-gds l2-views; } & releases_1_2_and_1_3=$$!; \
+	  wait $$releases_1_0_and_1_1 || status=1; \
+	  wait $$releases_1_2_and_1_3 || status=1; \
 	  exit $$status
-	$(MAKE) eco-synth
-	$(MAKE) eco-gds
-	$(MAKE) eco-views
 	status=0; \
 	  mkdir -p build/signoff; \
 	  { signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
 	      > build/signoff/$(DESIGN_NAME).log 2>&1; first=$$?; \
 	    signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_NAME) $(ECO_SIGNOFF_ARGS) \
 	      > build/signoff/$(ECO_NAME).log 2>&1 && exit $$first; } & releases_1_0_and_1_1=$$!; \
-	  signoff run signoff/$(G140_NAME).toml -j $(SIGNOFF_JOBS) --out $(G140_SIGNOFF_OUT) $(G140_SIGNOFF_ARGS) \
-	    > build/signoff/$(G140_NAME).log 2>&1 & release_1_2=$$!; \
+	  { signoff run signoff/$(G140_NAME).toml -j $(SIGNOFF_JOBS) --out $(G140_SIGNOFF_OUT) $(G140_SIGNOFF_ARGS) \
+	      > build/signoff/$(G140_NAME).log 2>&1; first=$$?; \
+	    signoff run signoff/$(L2_NAME).toml -j $(SIGNOFF_JOBS) --out $(L2_SIGNOFF_OUT) $(L2_SIGNOFF_ARGS) \
+	      > build/signoff/$(L2_NAME).log 2>&1 && exit $$first; } & releases_1_2_and_1_3=$$!; \
 	  wait $$releases_1_0_and_1_1 || status=1; \
-	  wait $$release_1_2 || status=1; \
-	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log build/signoff/$(G140_NAME).log; \
+	  wait $$releases_1_2_and_1_3 || status=1; \
+	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log build/signoff/$(G140_NAME).log \
+	    build/signoff/$(L2_NAME).log; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim || status=1; \
 	  $(MAKE) -k figures fill-exposure correlation || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
 	  $(MAKE) -k eco-check eco-netlist-checks || status=1; \
-	  $(MAKE) -k check-release-1.0 test-check-release-1.0 g140-check-lef || status=1; \
+	  $(MAKE) -k $(foreach release,$(RELEASES),check-release-$(release) test-check-release-$(release)) \
+	    g140-check-lef || status=1; \
 	  $(MAKE) -k g140-check-floorplan g140-check-route g140-stages-routed g140-fanout || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final g140-scan-sim g140-xprop-sim g140-equiv || status=1; \
 	  $(MAKE) -k g140-figures g140-fill-exposure g140-correlation || status=1; \
+	  $(MAKE) -k l2-rtl-equiv || status=1; \
+	  $(MAKE) -k l2-check-floorplan l2-test-check l2-check-route l2-stages-routed l2-fanout || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=final l2-scan-sim l2-test-scan-sim l2-xprop-sim l2-equiv || status=1; \
+	  $(MAKE) -k l2-figures l2-fill-exposure l2-correlation l2-density || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
@@ -581,64 +590,83 @@ eco-netlist-checks: $(ECO_BUILD)/final.v eco-synth
 	  scan-sim xprop-sim equiv
 
 # ------------------------------------------------------------------------------
-# Release 1.0's files
+# Files of the earlier releases
 # ------------------------------------------------------------------------------
 
-# Release 1.1's frozen start is release 1.0's routed database, which must
-# rebuild byte for byte. It is built from these files of the project: the
-# inputs of every stage through the GDS and the views, the settings file and
-# the tool command lines. check-release-1.0 compares each with its sum at the
-# release commit in flow/release_1.0.sha256, which release-1.0-sums writes
-# from that commit's files. The list itself must equal the sums' list, so a
-# new input of a stage fails the check too. The Makefile is not listed: it
-# gained the later releases' targets, and its stage recipes take their
-# settings from the files listed.
-RELEASE_1_0_COMMIT = 7a167e2
-RELEASE_1_0_SUMS   = flow/release_1.0.sha256
-RELEASE_1_0_FILES  = $(sort $(filter-out /% $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(ROUTE_COMMON) \
+# The files that build releases 1.0, 1.1 and 1.2 stay as at their release
+# commits. Release 1.1's frozen start is release 1.0's routed database, which
+# must rebuild byte for byte, so release 1.0's set is every input of its
+# stages through the GDS and the views, the settings file and the tool
+# command lines. Release 1.1's set is the patches of eco/, its ECO stage, its
+# sign-off configuration and its committed views; release 1.2's is the files
+# of grade140/, its sign-off configuration and its committed views. The
+# Makefile is in no set: it gained the later releases' targets, and its stage
+# recipes take their settings from the files listed.
+#
+# check-release-R compares each file of release R with its sum at the
+# release commit in flow/release_R.sha256, which release-R-sums writes from
+# that commit's files. The list itself must equal the sums' list, so a new
+# file of a set fails the check too. test-check-release-R changes one listed
+# file of a copy by one line, and passes only when the check then fails and
+# names that file.
+RELEASES = 1.0 1.1 1.2
+
+RELEASE_COMMIT_1.0  = 7a167e2
+RELEASE_FILES_1.0   = $(sort $(filter-out /% $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(ROUTE_COMMON) \
                        $(POST_ROUTE_HOOK)) flow/config.mk tools/tools.mk constraints/shift.sdc \
                        flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/resize.tcl \
                        flow/detail_place.tcl flow/clone.tcl flow/span.tcl flow/scan_restitch.tcl flow/cts.tcl \
                        flow/repair_aims.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl \
                        flow/scale_spef.tcl flow/finish.tcl flow/gds.py flow/views.tcl flow/write_netlist.tcl \
                        flow/stage_balance.tcl flow/fanout.tcl)
-RELEASE_CHECK_ROOT ?= .
+RELEASE_CHANGED_1.0 = flow/cts.tcl
 
-.PHONY: release-1.0-sums check-release-1.0 test-check-release-1.0
+RELEASE_COMMIT_1.1  = c5cac25
+RELEASE_FILES_1.1   = $(sort $(ECO_PATCHES) flow/eco_error_irq.tcl flow/eco_finish.tcl signoff/$(ECO_NAME).toml \
+                        $(addprefix views/1.1/,$(COMMITTED_VIEWS)))
+RELEASE_CHANGED_1.1 = eco/rtl.patch
+
+RELEASE_COMMIT_1.2  = 801cede
+RELEASE_FILES_1.2   = $(sort $(G140_OWN) $(G140_PATCHES) signoff/$(G140_NAME).toml \
+                        $(addprefix views/1.2/,$(COMMITTED_VIEWS)))
+RELEASE_CHANGED_1.2 = grade140/flow/config.mk
+
+RELEASE_CHECK_ROOT ?= .
+RELEASE_WORK        = build/releases
+
+.PHONY: $(foreach release,$(RELEASES),release-$(release)-sums check-release-$(release) test-check-release-$(release))
 
 # Generated from the release commit's files; needs the project's history.
-release-1.0-sums:
-	@{ echo "# Generated by make release-1.0-sums from commit $(RELEASE_1_0_COMMIT): the sums of the files"; \
-	   echo "# that release 1.0's database is built from. Do not edit."; \
-	   for file in $(RELEASE_1_0_FILES); do \
-	     sum=$$(git show $(RELEASE_1_0_COMMIT):$$file | sha256sum | cut -d' ' -f1) || exit 1; \
-	     echo "$$sum  $$file"; done; } > $(RELEASE_1_0_SUMS)
+$(foreach release,$(RELEASES),release-$(release)-sums): release-%-sums:
+	@{ echo "# Generated by make release-$*-sums from commit $(RELEASE_COMMIT_$*): the sums of the files"; \
+	   echo "# that build release $*. Do not edit."; \
+	   for file in $(RELEASE_FILES_$*); do \
+	     git cat-file -e $(RELEASE_COMMIT_$*):$$file || exit 1; \
+	     sum=$$(git show $(RELEASE_COMMIT_$*):$$file | sha256sum | cut -d' ' -f1); \
+	     echo "$$sum  $$file"; done; } > flow/release_$*.sha256
 
-check-release-1.0:
-	@mkdir -p $(BUILD)
-	@grep -v '^#' $(RELEASE_1_0_SUMS) | sed 's/^[0-9a-f]*  //' > $(BUILD)/release_1.0.listed
-	@printf '%s\n' $(RELEASE_1_0_FILES) > $(BUILD)/release_1.0.inputs
-	@diff $(BUILD)/release_1.0.listed $(BUILD)/release_1.0.inputs > $(BUILD)/release_1.0.diff || \
-	  { echo "release 1.0: the stage inputs differ from the list of $(RELEASE_1_0_SUMS):"; \
-	    cat $(BUILD)/release_1.0.diff; exit 1; }
-	@cd $(RELEASE_CHECK_ROOT) && grep -v '^#' $(abspath $(RELEASE_1_0_SUMS)) | sha256sum --strict --quiet -c - \
-	  && echo "release 1.0: $$(wc -l < $(BUILD)/release_1.0.inputs) files equal those of commit $(RELEASE_1_0_COMMIT)"
+$(foreach release,$(RELEASES),check-release-$(release)): check-release-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no such release"; exit 1; }
+	@mkdir -p $(RELEASE_WORK)
+	@grep -v '^#' flow/release_$*.sha256 | sed 's/^[0-9a-f]*  //' > $(RELEASE_WORK)/release_$*.listed
+	@printf '%s\n' $(RELEASE_FILES_$*) > $(RELEASE_WORK)/release_$*.inputs
+	@diff $(RELEASE_WORK)/release_$*.listed $(RELEASE_WORK)/release_$*.inputs > $(RELEASE_WORK)/release_$*.diff || \
+	  { echo "release $*: the files differ from the list of flow/release_$*.sha256:"; \
+	    cat $(RELEASE_WORK)/release_$*.diff; exit 1; }
+	@cd $(RELEASE_CHECK_ROOT) && grep -v '^#' $(abspath flow/release_$*.sha256) | sha256sum --strict --quiet -c - \
+	  && echo "release $*: $$(wc -l < $(RELEASE_WORK)/release_$*.inputs) files equal those of commit $(RELEASE_COMMIT_$*)"
 
-# The check on a copy in which one listed file has one more line must fail
-# and name that file.
-RELEASE_BAD_DIR  = $(BUILD)/release_1.0_bad
-RELEASE_BAD_FILE = flow/cts.tcl
-
-test-check-release-1.0:
-	rm -rf $(RELEASE_BAD_DIR)
-	mkdir -p $(RELEASE_BAD_DIR)
-	tar cf - $(RELEASE_1_0_FILES) | tar xf - -C $(RELEASE_BAD_DIR)
-	echo "# changed" >> $(RELEASE_BAD_DIR)/$(RELEASE_BAD_FILE)
-	@$(MAKE) --no-print-directory check-release-1.0 RELEASE_CHECK_ROOT=$(RELEASE_BAD_DIR) > $(RELEASE_BAD_DIR)/run.log 2>&1; \
-	  status=$$?; cat $(RELEASE_BAD_DIR)/run.log; \
-	  if [ $$status -ne 0 ] && grep -q "^$(RELEASE_BAD_FILE): FAILED" $(RELEASE_BAD_DIR)/run.log; then \
-	    echo "release 1.0 check test: pass (a changed $(RELEASE_BAD_FILE) fails)"; \
-	  else echo "release 1.0 check test: FAIL (the changed file was not caught)"; exit 1; fi
+$(foreach release,$(RELEASES),test-check-release-$(release)): test-check-release-%:
+	rm -rf $(RELEASE_WORK)/release_$*_bad
+	mkdir -p $(RELEASE_WORK)/release_$*_bad
+	tar cf - $(RELEASE_FILES_$*) | tar xf - -C $(RELEASE_WORK)/release_$*_bad
+	echo "# changed" >> $(RELEASE_WORK)/release_$*_bad/$(RELEASE_CHANGED_$*)
+	@$(MAKE) --no-print-directory check-release-$* RELEASE_CHECK_ROOT=$(RELEASE_WORK)/release_$*_bad \
+	  > $(RELEASE_WORK)/release_$*_bad/run.log 2>&1; \
+	  status=$$?; cat $(RELEASE_WORK)/release_$*_bad/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "^$(RELEASE_CHANGED_$*): FAILED" $(RELEASE_WORK)/release_$*_bad/run.log; then \
+	    echo "release $* check test: pass (a changed $(RELEASE_CHANGED_$*) fails)"; \
+	  else echo "release $* check test: FAIL (the changed file was not caught)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Release 1.2: the 140 MHz grade of release 1.1
@@ -770,32 +798,55 @@ L2_SIGNOFF_OUT = build/signoff/$(L2_NAME)
 l2-%: l2-source
 	$(MAKE) -C $(L2_SOURCE) BUILD_DIR=$(abspath $(L2_BUILD)) SIGNOFF_OUT=$(abspath $(L2_SIGNOFF_OUT)) $*
 
+# Views of release 1.3, committed in views/1.3. They name the macro
+# hepatica_bev_l2, so that a chip library never takes them for the four-lane
+# block's.
+L2_VIEWS = $(L2_BUILD)/views
+L2_COMMITTED_VIEWS = $(subst $(DESIGN_NAME),$(L2_NAME),$(COMMITTED_VIEWS))
+
+.PHONY: l2-views-commit l2-picture
+
+l2-views-commit:
+	@for view in $(L2_COMMITTED_VIEWS); do \
+	  test -s $(L2_VIEWS)/$$view || { echo "missing view: $$view, run make l2-views first"; exit 1; }; done
+	mkdir -p views/1.3
+	cp $(addprefix $(L2_VIEWS)/,$(L2_COMMITTED_VIEWS)) views/1.3/
+
+# The derivative's routed picture, beside the others in runs/
+l2-picture: runs/$(L2_NAME)_routed.png
+
+runs/$(L2_NAME)_routed.png: $(L2_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $(L2_BUILD)/final.def) PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+	  $(VIEW_RUN) flow/picture.tcl > $(L2_BUILD)/picture_routed.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------------------
 
 # The test command of the repository. The function checks of the sign-off
 # command come first because they need only the sources. Release 1.0's flow
-# and that of release 1.2 (the 140 MHz grade) then run side by side at full
-# size through detailed routing, each in its own build folder at its own
-# thread count. ci-releases takes release 1.0's routed block and the release
-# 1.1 ECO on it: every check of the routed block, the netlist simulations and
-# the equivalence proof take its last netlist, and the routed netlist is also
-# proved against the synthesized netlist and the RTL by the sign-off
-# command's equivalence checks; the ECO's stage runs through routing with the
-# router's checks, its views, its netlist checks, and the sign-off command's
-# lock, design, bench, frozen and rebuilt checks on its configuration.
-# ci-grade runs beside it: the comparison of release 1.0's files with the
-# release commit, the grade's floorplan, route, stage and fanout checks, its
-# views and their pins against release 1.1's, and the sign-off command's
-# lock, design and bench checks on the grade's configuration. Left to make
-# signoff: the ECO's and the grade's coverage, mutants and equivalence
-# checks, the grade's netlist simulations, and the whole sign-off of all
-# three.
-CI_JOBS       ?= 8
-CI_GRADE_JOBS ?= 4
+# and that of release 1.3 (the two-lane derivative) then run side by side at
+# full size through detailed routing, each in its own build folder at its
+# own thread count. ci-releases takes release 1.0's routed block and the
+# release 1.1 ECO on it: every check of the routed block, the netlist
+# simulations and the equivalence proof take its last netlist, and the
+# routed netlist is also proved against the synthesized netlist and the RTL
+# by the sign-off command's equivalence checks; the ECO's stage runs through
+# routing with the router's checks, its views, its netlist checks, and the
+# sign-off command's lock, design, bench, frozen and rebuilt checks on its
+# configuration. ci-derivative runs beside it: the comparison of the files
+# of releases 1.0, 1.1 and 1.2 with their release commits, the proof of the
+# derivative's RTL at four lanes against release 1.1's, the derivative's
+# floorplan, route, stage and fanout checks, its netlist simulations and
+# proof, its views, and the sign-off command's lock, design, bench and
+# rebuilt checks on its configuration. Release 1.2 is held by the
+# comparisons. Left to make signoff: the ECO's and the derivative's coverage,
+# mutants and sign-off equivalence checks, release 1.2's whole build, and the
+# whole sign-off of all four.
+CI_JOBS    ?= 8
+CI_L2_JOBS ?= 4
 
-.PHONY: test ci ci-releases ci-grade
+.PHONY: test ci ci-releases ci-derivative
 
 test:
 	python3 -m unittest discover -s model
@@ -808,16 +859,16 @@ test:
 ci: test
 	status=0; \
 	  $(MAKE) final & release_1_0=$$!; \
-	  $(MAKE) g140-final & release_1_2=$$!; \
+	  $(MAKE) l2-final & release_1_3=$$!; \
 	  wait $$release_1_0 || status=1; \
-	  wait $$release_1_2 || status=1; \
+	  wait $$release_1_3 || status=1; \
 	  exit $$status
 	status=0; \
 	  mkdir -p build; \
-	  $(MAKE) ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) ci-derivative > build/ci-derivative.log 2>&1 & derivative=$$!; \
 	  $(MAKE) ci-releases || status=1; \
-	  wait $$grade || { status=1; echo "ci-grade failed"; }; \
-	  cat build/ci-grade.log; \
+	  wait $$derivative || { status=1; echo "ci-derivative failed"; }; \
+	  cat build/ci-derivative.log; \
 	  exit $$status
 
 ci-releases:
@@ -838,10 +889,12 @@ ci-releases:
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,frozen,rebuilt \
 	  -j $(CI_JOBS) --out build/signoff/$(ECO_NAME).function
 
-ci-grade:
-	$(MAKE) check-release-1.0 test-check-release-1.0
-	$(MAKE) g140-check-floorplan g140-check-route g140-stages-routed g140-fanout
-	$(MAKE) g140-views
-	$(MAKE) g140-check-lef
-	signoff run signoff/$(G140_NAME).toml --only lock,design,bench,rebuilt \
-	  -j $(CI_GRADE_JOBS) --out build/signoff/$(G140_NAME).function
+ci-derivative:
+	$(MAKE) $(foreach release,$(RELEASES),check-release-$(release) test-check-release-$(release))
+	$(MAKE) l2-rtl-equiv
+	$(MAKE) l2-check-floorplan l2-test-check l2-check-route l2-stages-routed l2-fanout
+	$(MAKE) NETLIST_STAGE=final l2-scan-sim l2-test-scan-sim l2-xprop-sim l2-equiv
+	$(MAKE) l2-early
+	$(MAKE) l2-views
+	signoff run signoff/$(L2_NAME).toml --only lock,design,bench,rebuilt \
+	  -j $(CI_L2_JOBS) --out build/signoff/$(L2_NAME).function

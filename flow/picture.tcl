@@ -49,9 +49,9 @@ gui::show {
     }
   }
 
-  # Macro labels from the instance names, without the wrapper's macro level
-  # and without generic or repeated words (u_remap.g_macro[1].u_sram.u_macro
-  # gives "remap 1"). A character of the label font is about 0.75 of the font
+  # Macro labels from the instance names, without the wrapper's macro level,
+  # the derivative's block level (u_bev) and generic or repeated words
+  # (u_remap.g_macro[1].u_sram.u_macro gives "remap 1"). A character of the label font is about 0.75 of the font
   # size wide, and a label wider than its macro loses the unit's name.
   set microns         [$block getDbUnitsPerMicron]
   set units_per_pixel [expr {[[$block getDieArea] dx] / double($width)}]
@@ -65,7 +65,7 @@ gui::show {
         continue
       }
       set word [string map {_ " "} $word]
-      if {$word ni {macro sram} && $word ni $words} {
+      if {$word ni {macro sram bev} && $word ni $words} {
         lappend words $word
       }
       if {$index ne {}} {
