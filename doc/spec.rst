@@ -1094,3 +1094,157 @@ The evidence queue, the wire-heavy path of release 1.0, keeps 1.39 ns, so it
 needs no region against the evidence macros at this period. The routed
 figures and the timing with the chip's metal fill are given in the README
 and in the records of runs g140-2 and release-1.2.
+
+22 Release 1.3: the two-lane derivative
+=======================================
+
+22.1 Derivative
+---------------
+
+Release 1.3 is the function of release 1.1 at LANES = 2, closed at
+127.5 MHz, as the macro ``hepatica_bev_l2``. It delivers 63.75 M cells/s
+against the 47.19 M cells/s that four cameras at 60 frames/s need, for chips
+that want the area back. Its top ``hepatica_bev_l2`` holds ``hepatica_bev``
+at two lanes as instance ``u_bev``, so every instance name of the layout
+starts with ``u_bev.``. It is a new implementation from synthesis on, in an
+outline of its own. Releases 1.0, 1.1 and 1.2 stay buildable and signed off
+beside it, and the files that build them stay as at their release commits:
+the derivative's top, patches, settings, constraints and copies of the
+layout scripts that it changes stand in ``l2/``, and make lays them over a
+copy of release 1.1's sources in the derivative's own build folder.
+
+The derivative differs from release 1.1 as follows.
+
+=========================  =======================  ===========================
+Item                       Release 1.1              Release 1.3
+=========================  =======================  ===========================
+Top, macro name            ``hepatica_bev``         ``hepatica_bev_l2``
+LANES                      4                        2
+``fe_req_data``            192 bits, 8 requests     96 bits, 4 requests
+``fe_ret_data``            960 bits, 8 quads        480 bits, 4 quads
+Rate                       1 cell a cycle           1 cell in 2 beats
+Throughput                 127.5 M cells/s          63.75 M cells/s
+Weights FIFO               3 macros, 96-bit entry   2 macros, 64-bit entry
+Macros                     11, 1.389 mm2            10, 1.293 mm2
+Clocks, modes, port        as section 11 and        unchanged
+budgets, crossings         section 20
+Latency, stage balance,    9 cycles, 1.96 ns, 32    unchanged
+span fanout
+=========================  =======================  ===========================
+
+22.2 Beats and the weights FIFO
+-------------------------------
+
+At two lanes beat b carries samples 2b and 2b + 1, so its phase (section 3)
+is 0 or 2. A cell's samples 0 and 1 travel in a beat of phase 0 and samples
+2 and 3 in the next beat, of phase 2, which completes the cell. A beat never
+touches two cells. The reduction keeps the first beat's two samples as a
+partial sum and adds the second beat's to them. The span of 9 cycles starts
+at the registered return of the beat of phase 2, which holds the cell's last
+sample, so the latency is the same as at four lanes, timed from that beat.
+
+A beat's side information is 20·LANES bits of fractions, one cell's 14 bits
+(two cells' at 3 lanes) and the 2 bits of the phase. The FIFO holds it in as
+many 256x32 two-port macros as it needs: 96 bits in 3 macros at 3 and 4
+lanes, 64 bits in 2 macros at 2 lanes. The phase occupies the entry's top
+two bits, [32M-1:32M-2] for M macros, which is [95:94] at four lanes as in
+section 4, and [63:62] at two. At four lanes the RTL is proved equal to
+release 1.1's.
+
+22.3 Sizes and margins
+----------------------
+
+The main figures of section 18, derived for two lanes:
+
+========================  ================================================  ==================
+Item                      Derivation                                        Figure
+========================  ================================================  ==================
+Delivered                 0.5 cells a cycle at 127.5 MHz                    63.75 M cells/s
+Frame, active             786,432 cells x 2 cycles of 7.84 ns               12.34 ms
+Frame, blanking           16.67 ms - 12.34 ms, for the gain iteration       4.33 ms
+                          and the evidence flush
+Latency                   R0 to R9, 9 cycles of 7.84 ns, from the beat      70.6 ns
+                          of phase 2
+Stage balance             25% of 7.84 ns                                    1.96 ns
+Macro area                7 x 150,102 + 49,488 + 2 x 96,267 um2             1.293 mm2
+Weights FIFO depth        L at most 256, one beat a cycle                   256 rows
+Cells                     synthesis at 7.84 ns                              68,372
+Cell area at the outline  scan flops counted at their scan twin's area      1,205,535 um2
+========================  ================================================  ==================
+
+The outline is the smallest core on the site and row grid (0.48 by
+3.78 um) at 1.3:1 whose starting utilization, cell and macro area over
+core area, is at most 66%:
+
+========================  ================================================  ==================
+Item                      Derivation                                        Figure
+========================  ================================================  ==================
+Core at 66%               (1,205,535 + 1,292,739) um2 / 0.66                3,785,262 um2
+Core                      4,627 sites by 452 rows                           2220.96 x 1708.56 um
+Starting utilization      2,498,274 / 3,794,643 um2                         65.84%
+Die                       core with release 1.0's margins of 10.08 and      2241.12 x 1731.24 um,
+                          11.34 um                                          3.880 mm2
+========================  ================================================  ==================
+
+The outline was fixed at the derivative's RTL freeze, commit 65156d8. The
+settings, margins and thread count are release 1.0's, with the changes
+below, each marked "Derivative:" in ``l2/flow/config.mk``.
+
+=========================  =========  ============  ===============================================
+Setting                    1.0        Derivative    Derivation
+=========================  =========  ============  ===============================================
+``REMAP_NORTH_MACROS``     3          2             three remap macros need 2,433 um across, the
+                                                    core has 2,221
+``REMAP_SHELF_CHANNEL``    none       150 um        the channel between the north row's pins and
+                                                    the shelf's holds the table read registers
+``GRID_CHANNEL``           60 um      80 um         at 60 um global routing left edges with more
+                                                    wires than tracks at the west mouth of the
+                                                    channel under evidence macro 1 (run
+                                                    l2-route-1)
+``FLOW_THREADS``           8          6             the derivative's flow runs beside release
+                                                    1.0's in the landing check
+=========================  =========  ============  ===============================================
+
+22.4 Floorplan
+--------------
+
+Release 1.0's north row does not fit, so the floorplan follows the data flow
+anew. The two remap macros of the north row and the third on a shelf under
+the first face each other across a channel that holds the table read
+registers and the address generator's front end. The evidence column and
+the weights row keep release 1.0's places against the east edge and in the
+south-west corner, and the partial-sum macro stays at the foot of the
+column, so that the east pins stay below it. The regions are the following.
+
+=====================  =======================================================================
+Region                 Content
+=====================  =======================================================================
+North row              remap 0 and 1 from the west corner, R0, 40 um apart
+Shelf                  remap 2 under remap 0 against the west edge, MX, 150 um below the
+                       north row
+East column            the four evidence macros against the east edge, R0, with 80 um
+                       channels, the partial sums at the foot. The top is 150 um below the
+                       north row
+South row              weights 0 and 1 from the west corner, MX, 40 um apart, with the lanes
+                       above them
+West band              return and request registers beside their pins, between the weights
+                       row and the shelf
+Centre and north-east  reduction, gain estimator, lane filter, evidence control, the AHB
+                       slave and the crossings, as release 1.0
+=====================  =======================================================================
+
+Pins are placed by query on release 1.0's edges and in its order:
+
+=====  ========================================================  ====  ============  ==============
+Edge   Ports                                                     Pins  Edge (um)     Per pin (um)
+=====  ========================================================  ====  ============  ==============
+West   fetch engine, between the weights row and the shelf       579   995           1.72
+East   compositor and lane fitter, below the partial sums        109   130           1.19
+North  AHB, ``hclk``, ``hresetn``, east of the remap row, and    100   617 and 332   9.5
+       on around the corner above the evidence column
+South  ``core_clk``, ``core_rst_n``, scan ports, east of the     38    760           20.0
+       weights row
+=====  ========================================================  ====  ============  ==============
+
+The grid, the clock tree from the south pin, the 17 scan chains on the same
+scan ports and the repair follow release 1.0's plan on the new outline.

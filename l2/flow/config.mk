@@ -73,8 +73,13 @@ export PLACE_SITE        = CoreSite
 
 export MACRO_HALO        = 20
 export MACRO_ROW_GAP     = 40
-export GRID_CHANNEL      = 60
 export GRID_NORTH_GAP    = 150
+
+# Derivative: channels of 80 um under the evidence macros. With release
+# 1.0's 60 um, global routing left gcell edges with more wires than free
+# tracks at the west mouth of the channel under evidence macro 1, where the
+# queue's nets enter it (run l2-route-1); 80 um left none.
+export GRID_CHANNEL      = 80
 
 # Derivative: two remap macros in the north row and the third on a shelf
 # under the first, mirrored, across a channel of REMAP_SHELF_CHANNEL um
