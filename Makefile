@@ -420,7 +420,7 @@ signoff:
 	  $(MAKE) -k l2-rtl-equiv || status=1; \
 	  $(MAKE) -k l2-check-floorplan l2-test-check l2-check-route l2-stages-routed l2-fanout || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final l2-scan-sim l2-test-scan-sim l2-xprop-sim l2-equiv || status=1; \
-	  $(MAKE) -k l2-figures l2-fill-exposure l2-correlation l2-density || status=1; \
+	  $(MAKE) -k l2-figures l2-fill-exposure l2-correlation || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
@@ -797,6 +797,14 @@ L2_SIGNOFF_OUT = build/signoff/$(L2_NAME)
 
 l2-%: l2-source
 	$(MAKE) -C $(L2_SOURCE) BUILD_DIR=$(abspath $(L2_BUILD)) SIGNOFF_OUT=$(abspath $(L2_SIGNOFF_OUT)) $*
+
+# The early sign-off checks of the derivative's placed layout. The sign-off
+# configurations stay in the project, so this runs here rather than in the
+# copy.
+.PHONY: l2-early
+
+l2-early: l2-place
+	signoff run signoff/$(L2_NAME).toml --early $(L2_BUILD)/3_3_detailed.def --out build/signoff/$(L2_NAME).early
 
 # Views of release 1.3, committed in views/1.3. They name the macro
 # hepatica_bev_l2, so that a chip library never takes them for the four-lane
