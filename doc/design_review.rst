@@ -370,3 +370,65 @@ wire capacitance the worst evidence path needs about 0.69 ns, and the gain
 estimator's paths keep only 0.09 to 0.18 ns at 7.14 ns before fill, so both
 are read in the grade's runs and the repair for fill keeps a margin of its
 own.
+
+6 Change 1.3 review
+===================
+
+Release 1.3, the two-lane derivative, was reviewed in the same way by one
+reviewer, given the requirements and the plan with its section on the
+derivative. The macro and cell areas, the fit of the proposed arrangement
+with its halos, gaps and channels, the 828 pins (579 on the west edge), the
+two-macro weights FIFO with its bypass at L = 1 and its 256 rows, the
+blanking time of 4.33 ms, the 9-cycle span, the overlap sums, scan, power
+and IR were found to hold. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Release 1.0's flow at 8 threads and the grade's at 6 take 14 of the
+       15 cores of the landing check. A third flow either runs beside them,
+       20 threads on 15 cores, or after them, about 41 minutes, and three
+       routers and sign-off runs share 48 GB where one sign-off process was
+       already killed at 11 GB. Release 1.0's thread count can't change,
+       since release 1.1 starts from its database.
+     - serious
+     - The derivative's flow takes the grade's place in the landing check,
+       beside release 1.0's, at 6 threads. The grade's files and those it
+       shares with releases 1.0 and 1.1 are held by the comparisons with the
+       release commits, and ``make signoff`` rebuilds the grade.
+     - the landing check's time and peak memory, recorded in the README;
+       the grade's rebuilt and record checks in the release run
+   * - L2
+     - At four lanes every beat is a whole cell, so no run has had a cell
+       with one beat registered and the other in flight. A core reset
+       between a cell's two beats, with a fault that leaves the beat phase
+       set, pairs the first return after the hold-off with the wrong cell,
+       and every later cell sums samples of two cells. The locked bench
+       can't reach that state.
+     - serious
+     - The derivative's bench patch adds cases and checks for the two-lane
+       states (a core reset between a cell's two beats, a long gap between a
+       cell's two returns, a late return in that gap) inside the existing
+       runs. Latency stays timed from the beat that holds a cell's last
+       sample, beat (4c + 3) / LANES.
+     - those cases in the derivative's bench (``l2/tb.patch``), and the
+       mutants of the two-lane RTL in the derivative's sign-off
+   * - L3
+     - Release 1.1 is built from release 1.0's database by its ECO stage,
+       with the patches of ``eco/`` and its own sign-off configuration. The
+       derivative starts from the same patches, so an edit of an ``eco/``
+       patch for the derivative would change release 1.1 and pass the
+       comparison of release 1.0's files.
+     - minor
+     - Release 1.1's files (the patches of ``eco/``, its ECO stage, its
+       sign-off configuration and its views) are a third compared set,
+       beside release 1.0's and release 1.2's.
+     - ``make check-release-1.1`` in the landing check, seen to fail on a
+       changed ``eco/rtl.patch`` (``make test-check-release-1.1``)

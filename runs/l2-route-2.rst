@@ -37,15 +37,15 @@ The detailed router ended with 0 violations.
 The flow's own worst slacks by stage, against run l2-route-1 (setup at the
 slow corner, hold at the fast one):
 
-=========================  ==============  ==============  ======================
-Stage                      l2-route-1      l2-route-2      Cell and macro area
-                           setup / hold    setup / hold    (l2-route-2)
-=========================  ==============  ==============  ======================
-placement (3_3)            +1.213 / -0.626 +0.988 / -0.662 2,593,025 um2
-clock tree (4)             +0.051 / +0.100 +0.107 / +0.100 2,665,385 um2
-global route (5_1)         -0.624 / +0.101 +0.338 / +0.100 2,676,781 um2
-routed, extracted          +0.736 / +0.105 +0.660 / +0.101 2,678,243 um2 (70.6%)
-=========================  ==============  ==============  ======================
+=========================  ================  ================  ======================
+Stage                      l2-route-1        l2-route-2        Cell and macro area
+                           setup / hold      setup / hold      (l2-route-2)
+=========================  ================  ================  ======================
+placement (3_3)            +1.213 / -0.626   +0.988 / -0.662   2,593,025 um2
+clock tree (4)             +0.051 / +0.100   +0.107 / +0.100   2,665,385 um2
+global route (5_1)         -0.624 / +0.101   +0.338 / +0.100   2,676,781 um2
+routed, extracted          +0.736 / +0.105   +0.660 / +0.101   2,678,243 um2 (70.6%)
+=========================  ================  ================  ======================
 
 The project's checks of the routed block:
 

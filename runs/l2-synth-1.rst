@@ -20,13 +20,13 @@ commit 65156d8::
 
 The cell count compares with the figures of run synth-1 as follows.
 
-=====================================  ========  =========  ==========
-Synthesis                              Cells     Registers  Macros
-=====================================  ========  =========  ==========
-LANES = 4, release 1.0 (run synth-1)   96,324    14,435     11
-LANES = 2, three FIFO macros (synth-1) 68,737    11,067     11
-LANES = 2, derivative (this run)       68,372    11,007     10
-=====================================  ========  =========  ==========
+========================================  ========  =========  ==========
+Synthesis                                 Cells     Registers  Macros
+========================================  ========  =========  ==========
+LANES = 4, release 1.0 (run synth-1)      96,324    14,435     11
+LANES = 2, three FIFO macros (synth-1)    68,737    11,067     11
+LANES = 2, derivative (this run)          68,372    11,007     10
+========================================  ========  =========  ==========
 
 The two-macro FIFO saves 60 entry bits of the bypass and head registers and
 one macro. The count stays within the requirements' estimate of about
