@@ -19,9 +19,12 @@ run on ``core_clk``. The arithmetic behind the ports is defined in the
 Hepatica-BEV Specification. Widths are given for the parameter ``LANES``, and
 in brackets at 4 lanes.
 
-This text covers releases 1.0 and 1.1. Release 1.1 adds the error interrupt
+This text covers releases 1.0 to 1.3. Release 1.1 adds the error interrupt
 (register ``ERROR_IRQ`` and section 5.2). Every rule marked "release 1.1"
-applies to that release only, and the others apply to both.
+applies to that release and to the later ones, which carry its function, and
+the others apply to all. Release 1.2 has the ports of release 1.1. Release
+1.3, the block ``hepatica_bev_l2``, is release 1.1 at LANES = 2, and section 9
+gives its ports and beats.
 
 2 Ports
 =======
@@ -479,3 +482,44 @@ In the functional mode ``scan_en`` and ``test_mode`` must be 0. In shift mode
 both are 1 and both clocks run at 25 MHz. The 17 chains run from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 are on core_clk and chain 16
 is on hclk. The memories are not written during shift.
+
+9 Release 1.3: two lanes
+========================
+
+The block ``hepatica_bev_l2`` has the ports, registers, resets and modes of
+release 1.1 at LANES = 2. Only the fetch engine port is narrower.
+
+===================  ===  ======  ========  =====  ==========================================
+Port                 Dir  Width   Clock     Reset  Description
+===================  ===  ======  ========  =====  ==========================================
+``fe_req_data``      out  96      core_clk         4 requests (section 2.2)
+``fe_ret_data``      in   480     core_clk         4 quads (section 2.3)
+===================  ===  ======  ========  =====  ==========================================
+
+Every other port, the 17 scan chains on ``scan_in`` and ``scan_out``
+included, is that of section 2.1.
+
+A beat carries two samples of one cell. Beat b carries samples 2b and
+2b + 1 of the frame: lane 0 has the even sample and lane 1 the odd one, each
+with its slots A and B as requests 2·lane + slot. A cell's samples 0 and 1
+(the top row of its 2 x 2 box) travel in one beat and samples 2 and 3 in the
+next, so a cell takes two request beats and two return beats, and a beat
+never touches two cells. The fetch engine sees no difference in the
+protocol of section 3: one return beat for each request beat, in order,
+within 1 to 256 edges, with returns allowed in consecutive cycles and any
+gap between the two returns of a cell.
+
+The BEV and evidence streams keep their formats (sections 2.4 and 2.5). Each
+cell leaves exactly 9 core_clk edges after the edge that registers the
+return beat of its samples 2 and 3, its second beat. With ``fe_req_ready``
+held high and any constant L, the block issues one beat a cycle and
+``bev_valid`` is high in every second cycle from the first to the last BEV
+cell of a frame, 0.5 cells a cycle. A frame of 768 x 1024 cells takes
+1,572,864 cycles.
+
+A core reset between a cell's two request beats, or between its two return
+beats, is a core reset as in section 7.1: returns are dropped until the
+hold-off ends, the frame in progress ends, and the first frame after the
+reset starts with a cell's first beat. A return later than 256 edges breaks
+the protocol and is flagged by ``ERRORS.LATE`` under the rule of section 4.3,
+whether it is a cell's first beat or its second.
