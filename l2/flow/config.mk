@@ -197,7 +197,12 @@ export STAGE_DELAY_AIM = 5.2
 # the bypass, and its bound is 7.84 ns less 0.3 ns of recovery time.
 export RESET_SYNC_FLOPS = u_bev.u_core_reset_sync.sync_stage2_reg* u_bev.u_fabric_reset_sync.sync_stage2_reg* \
                           u_bev.u_core_reset_fabric_sync.sync_stage2_reg*
-export RESET_TREE_AIM   = 4.6
+# Derivative: the core reset's pin is on the south edge and its synchronizer
+# above the evidence column, so the raw reset of scan shift takes about
+# 4.05 ns to the bypass (run l2-route-2 missed recovery in shift by 0.31 ns).
+# 7.84 - 0.24 of uncertainty - 0.24 of recovery - 4.05 = 3.31 ns are left for
+# the trees behind the synchronizers, aimed at 3.2 ns.
+export RESET_TREE_AIM   = 3.2
 
 # ------------------------------------------------------------------------------
 # Routing
