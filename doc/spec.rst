@@ -1201,6 +1201,11 @@ Setting                    1.0        Derivative    Derivation
                                                     wires than tracks at the west mouth of the
                                                     channel under evidence macro 1 (run
                                                     l2-route-1)
+``RESET_TREE_AIM``         4.6 ns     3.2 ns        the raw reset of scan shift takes 4.05 ns from
+                                                    the south pin to the bypass beside the
+                                                    synchronizer above the evidence column:
+                                                    7.84 - 0.24 - 0.24 of recovery - 4.05 = 3.31 ns
+                                                    for the trees (run l2-route-3)
 ``FLOW_THREADS``           8          6             the derivative's flow runs beside release
                                                     1.0's in the landing check
 =========================  =========  ============  ===============================================
