@@ -16,29 +16,39 @@ The DRC count is that of the router's checker on the final database. Area is
 cell and macro area, and the utilization is taken over the core of
 4.08 mm2, as sign-off counts it.
 
-=========  ==================================  ========  ======  ========  ========  =====  ==================
-Run        Stage reached                       WNS (ns)  TNS     Hold      Overflow  DRC    Area (um2)
-=========  ==================================  ========  ======  ========  ========  =====  ==================
-route-1    GDS, sign-off stopped during DRC    0.540     0.000   0.012     0         0      3,247,439 (79.6%)
-route-2a   GDS (copies at their sinks)         0.132     0.000   0.094     0         0      3,267,312 (80.1%)
-route-2    GDS, sign-off stopped during DRC    0.566     0.000   0.090     0         0      3,265,369 (80.1%)
-route-3    GDS, whole sign-off run             0.514     0.000   0.108     0         0      3,279,795 (80.4%)
-route-4    GDS, sign-off slack and electrical  0.832     0.000   0.108     0         0      3,279,966 (80.4%)
-route-5    GDS, whole sign-off run             0.874     0.000   0.091     0         0      3,277,625 (80.4%)
-route-6    GDS, whole sign-off run, PASS       0.821     0.000   0.074     0         0      3,269,542 (80.2%)
-route-7    GDS, whole sign-off run, PASS       0.821     0.000   0.074     0         0      3,269,542 (80.2%)
-route-9    GDS, whole sign-off run, PASS       0.827     0.000   0.047     0         0      3,271,075 (80.2%)
-release-1  GDS, whole run with release bars     0.827     0.000   0.047     0         0      3,271,075 (80.2%)
-eco-1      ECO GDS, sign-off without function  0.827     0.000   0.047     0         0      3,271,714 (80.2%)
-rel-1.1    both releases, whole runs, PASS     0.827     0.000   0.047     0         0      3,271,714 (80.2%)
-rel-1.1b   release bars: 1.0 PASS, ECO killed  0.827     0.000   0.047     0         0      3,271,714 (80.2%)
-g140-1     grade GDS, sign-off timing only     0.192     0.000   0.105     0         0      3,283,027 (80.5%)
-g140-2     grade GDS, whole sign-off run, PASS 0.192     0.000   0.105     0         0      3,283,045 (80.5%)
-rel-1.2    three releases, release bars, PASS  0.192     0.000   0.105     0         0      3,283,045 (80.5%)
-=========  ==================================  ========  ======  ========  ========  =====  ==================
+==========  =====================================  ========  =====  =====  ========  ===  =================
+Run         Stage reached                          WNS (ns)  TNS    Hold   Overflow  DRC  Area (um2)
+==========  =====================================  ========  =====  =====  ========  ===  =================
+route-1     GDS, sign-off stopped during DRC       0.540     0.000  0.012  0         0    3,247,439 (79.6%)
+route-2a    GDS (copies at their sinks)            0.132     0.000  0.094  0         0    3,267,312 (80.1%)
+route-2     GDS, sign-off stopped during DRC       0.566     0.000  0.090  0         0    3,265,369 (80.1%)
+route-3     GDS, whole sign-off run                0.514     0.000  0.108  0         0    3,279,795 (80.4%)
+route-4     GDS, sign-off slack and electrical     0.832     0.000  0.108  0         0    3,279,966 (80.4%)
+route-5     GDS, whole sign-off run                0.874     0.000  0.091  0         0    3,277,625 (80.4%)
+route-6     GDS, whole sign-off run, PASS          0.821     0.000  0.074  0         0    3,269,542 (80.2%)
+route-7     GDS, whole sign-off run, PASS          0.821     0.000  0.074  0         0    3,269,542 (80.2%)
+route-9     GDS, whole sign-off run, PASS          0.827     0.000  0.047  0         0    3,271,075 (80.2%)
+release-1   GDS, whole run with release bars       0.827     0.000  0.047  0         0    3,271,075 (80.2%)
+eco-1       ECO GDS, sign-off without function     0.827     0.000  0.047  0         0    3,271,714 (80.2%)
+rel-1.1     both releases, whole runs, PASS        0.827     0.000  0.047  0         0    3,271,714 (80.2%)
+rel-1.1b    release bars: 1.0 PASS, ECO killed     0.827     0.000  0.047  0         0    3,271,714 (80.2%)
+g140-1      grade GDS, sign-off timing only        0.192     0.000  0.105  0         0    3,283,027 (80.5%)
+g140-2      grade GDS, whole sign-off run, PASS    0.192     0.000  0.105  0         0    3,283,045 (80.5%)
+rel-1.2     three releases, release bars, PASS     0.192     0.000  0.105  0         0    3,283,045 (80.5%)
+l2-route-1  derivative GDS, slack and electrical   0.736     0.000  0.105  10        0    2,669,427 (70.3%)
+l2-route-2  derivative, whole run: slack, mutants  0.660     0.000  0.101  0         0    2,678,243 (70.6%)
+l2-route-3  derivative GDS, slack and electrical   0.922     0.000  0.072  0         0    2,695,533 (71.0%)
+==========  =====================================  ========  =====  =====  ========  ===  =================
 
 Trials in a scratch folder between these runs are not listed, except where a
 record names them.
+
+Rows l2-route-1 to l2-route-3 are the two-lane derivative's layouts in its
+own outline; their utilization is taken over its core of 3.79 mm2, and the
+overflow of l2-route-1 counts the gcell edges with more wires than free
+tracks (``l2-route-1.rst``). Runs l2-synth-1, l2-bench-1 and l2-bench-2
+recorded its synthesis and floorplan fit and its bench, and density-4 its
+layer densities.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run with
 ``--record`` of each configuration (run route-9 for release 1.0, run
