@@ -756,10 +756,13 @@ L2_SOURCE  = $(L2_BUILD)/source
 L2_COPIED  = Makefile flow constraints tools rtl tb model tests design.json
 L2_OWN     = $(shell find l2 -type f ! -name '*.patch' ! -name '*.rst' | sort)
 L2_PATCHES = $(sort $(wildcard l2/*.patch))
+# Cases that the derivative's model patch changes, written again in the copy
+# by the patched model; the committed cases stay as they are.
+L2_CASES   = gains
 
 $(L2_BUILD)/source.stamp: FORCE
 	$(call stamp,$(ECO_PATCHES) $(L2_PATCHES) $(L2_OWN) \
-	  $(shell find $(filter-out Makefile design.json,$(L2_COPIED)) -type f | sort) Makefile design.json,L2_COPIED)
+	  $(shell find $(filter-out Makefile design.json,$(L2_COPIED)) -type f | sort) Makefile design.json,L2_COPIED L2_CASES)
 
 $(L2_SOURCE)/design.json: $(L2_BUILD)/source.stamp
 	rm -rf $(L2_SOURCE)
@@ -774,6 +777,9 @@ $(L2_SOURCE)/design.json: $(L2_BUILD)/source.stamp
 	@for patch in $(L2_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch --forward -d $(L2_SOURCE) < $$patch || exit 1; done
+	@for case in $(L2_CASES); do \
+	  echo "writing case $$case"; \
+	  (cd $(L2_SOURCE) && python3 model/gen_cases.py --case $$case --quiet) || exit 1; done
 	sed -i -e 's,"\(rtl\|tb\|model\|tests\)/,"$(L2_SOURCE)/\1/,' $(L2_SOURCE)/design.json
 
 .PHONY: l2-source
