@@ -420,3 +420,45 @@ changing its floorplan. What the chip changes to take the grade:
   minimum (Metal5 13.39% against 35%, TopMetal2 9.84% against 25%, run
   density-3, ``make g140-density``), so the chip's fill step must fill over
   the grade as over release 1.0.
+
+12 Release 1.3: the two-lane derivative
+=======================================
+
+Release 1.3 is the macro ``hepatica_bev_l2``: the function of release 1.1 at
+two lanes, at 127.5 MHz, in an outline of its own. It is a block of its own,
+not a replacement view of ``hepatica_bev``, and its views never mix with
+those of releases 1.0 to 1.2. What a chip changes to take it:
+
+* **Ports.** ``fe_req_data`` is 96 bits (4 requests) and ``fe_ret_data`` 480
+  bits (4 quads); every other port, the scan ports included, is that of
+  release 1.1 (Hepatica-BEV Interface, section 9). A beat carries two samples
+  of one cell, so the fetch engine sees twice as many beats a frame, each
+  half as wide. The protocol, the latency bound of 256 edges and the clocks
+  are unchanged.
+* **Pins and outline.** The die is 2241.12 x 1731.24 um (3.880 mm2), against
+  2467.20 x 1905.12 um. The pins are on release 1.0's edges and in its order:
+  579 fetch pins on the west edge between 169 and 1162 um, the compositor and
+  lane fitter pins on the east edge below 147 um, the AHB pins on the north
+  edge east of 1623 um and on around the corner above 1394 um, and the clock,
+  reset and scan pins on the south edge east of 1486 um. The chip's floorplan
+  takes the abstract of ``views/1.3``.
+* **Throughput and latency.** 63.75 M cells/s at 127.5 MHz, 0.5 cells a
+  cycle: a frame of 768 x 1024 cells is active for 12.34 ms and leaves
+  4.33 ms of the 16.67 ms frame for the blanking work. ``bev_valid`` is high
+  in every second cycle of a frame. Each cell leaves 9 cycles (70.6 ns) after
+  the return beat with its last sample, its second beat.
+* **Power and IR.** At the workload and the typical corner the derivative
+  takes 73.86 mW (17.03 mW of it in the clock tree, run l2-signoff-1),
+  against 96.46 mW for release 1.1, and its static drop is 0.11% of the
+  supply on the worst rail, fed over every TopMetal2 strap. The grid is release 1.0's plan
+  on the new outline, with the supply pins on the TopMetal2 straps, so the
+  chip's straps land on them as before.
+* **Metal fill.** The routed block keeps +0.440 ns of setup at the slow
+  corner with 15% more wire capacitance (run l2-route-3,
+  ``make l2-fill-exposure``); the worst path with fill runs from the evidence
+  base column into the address of evidence macro 0. Like the other releases
+  the block carries no fill, and every layer from Activ to TopMetal2 but
+  GatPoly lies below its minimum density (run density-4), so the chip's fill
+  step must fill over it.
+* **Scan.** The routed netlist has 16 core_clk chains of 692 or 693 flops and
+  the hclk chain of 98, on the same 17 scan ports.

@@ -268,3 +268,82 @@ for release 1.2. The following points are added.
 * The merge of register copies ahead of the equivalence proof now follows
   twin gates up to four deep; a clone deeper than that stops the proof, which
   then fails rather than passes.
+
+7 Release 1.3
+=============
+
+Release 1.3 is the macro ``hepatica_bev_l2``: the function of release 1.1 at
+two lanes, closed at 127.5 MHz (63.75 M cells/s) in an outline of its own,
+with ten SRAM macros. Its layout is that of run l2-route-3
+(``runs/l2-route-3.rst``).
+
+7.1 Change at the ports
+-----------------------
+
+The fetch engine port is half as wide: ``fe_req_data`` has 96 bits and
+``fe_ret_data`` 480, and each beat carries two samples of one cell, so a cell
+takes two beats (Hepatica-BEV Interface, section 9). The BEV stream gives a
+cell every second cycle, with the latency of 9 cycles timed from a cell's
+second return beat. Registers, modes, resets, clocks, port budgets and scan
+ports are those of release 1.1. The Hepatica-BEV Integration Notes, section
+12, say what a chip changes to take the derivative.
+
+7.2 Design
+----------
+
+The weights FIFO holds a beat's side information in as many 32-bit macros as
+the lane count needs: two at two lanes, three at four, with the phase in the
+entry's top two bits. The RTL at four lanes is proved equal to release 1.1's
+(``make l2-rtl-equiv``). The derivative's top holds the block as ``u_bev``.
+Its outline, 2241.12 x 1731.24 um, was sized from its synthesis at 65.84%
+starting utilization, and its floorplan puts the third remap macro on a
+mirrored shelf under the north row (Hepatica-BEV Specification, section 22).
+
+7.3 Views
+---------
+
+The views are committed in ``views/1.3`` and rebuilt by ``make l2-views``.
+They name the macro ``hepatica_bev_l2``. The routed netlist has 16 core_clk
+chains of 692 or 693 flops and the hclk chain of 98.
+
+7.4 How it is built
+-------------------
+
+The files that build releases 1.0, 1.1 and 1.2 stay as at their release
+commits, and ``make check-release-1.0``, ``check-release-1.1`` and
+``check-release-1.2`` compare them. The derivative's own files stand in
+``l2/`` (``l2/README.rst``): its top, its patches of the RTL, model, bench,
+design file and netlist tests, its constraints, settings file and copies of
+the floorplan, pin, stage and floorplan-check scripts. ``make l2-source``
+lays them over a copy of release 1.1's sources in
+``build/hepatica_bev_l2/source`` and ``make l2-TARGET`` runs any target
+there. Its settings differ from release 1.0's in the remap shelf, the 80 um
+evidence channels, the reset-tree aim of 3.2 ns and the thread count (6).
+
+7.5 Closed and open
+-------------------
+
+The results are given in the README. The open points of releases 1.0
+(section 4), 1.1 (section 5.4) and 1.2 (section 6.4) that concern the
+function and the flow stay open for release 1.3. The following points are
+added.
+
+* The bench patch scales two checks of release 1.1's bench to the lane rate,
+  the frame watchdog and the bubble count, since neither can pass at two
+  lanes as written (run l2-bench-1). At four lanes both are release 1.1's.
+* Four mutants of the two-lane RTL survive the bench, and are reasoned
+  unobservable, not proved: the partial-sum macro read during writes, a
+  gain-pair clock gate's test enable stuck at 1, the request synchronizer's
+  second stage without reset, and one exit of the evidence flush state
+  (runs l2-bench-2 and l2-signoff-1).
+* The run watchdogs of the bench were not scaled, so at two lanes the long
+  runs use up to 85% of theirs.
+* The raw core reset of scan shift runs 4.05 ns from its pin on the south
+  edge to the bypass beside the synchronizer above the evidence column; the
+  reset trees are aimed at 3.2 ns to keep recovery, with +1.198 ns left.
+* The skew of the core clock at the registers is 0.457 ns at the slow corner.
+* The landing check runs the derivative's flow, checks, netlist simulations
+  and proof, views and the sign-off command's lock, design, bench and rebuilt
+  checks, but leaves its coverage, mutants, gate-level simulation and the
+  sign-off checks of its layout to ``make signoff``, and holds release 1.2
+  by the file comparisons alone.

@@ -47,8 +47,10 @@ Rows l2-route-1 to l2-route-3 are the two-lane derivative's layouts in its
 own outline; their utilization is taken over its core of 3.79 mm2, and the
 overflow of l2-route-1 counts the gcell edges with more wires than free
 tracks (``l2-route-1.rst``). Runs l2-synth-1, l2-bench-1 and l2-bench-2
-recorded its synthesis and floorplan fit and its bench, and density-4 its
-layer densities.
+recorded its synthesis and floorplan fit and its bench, density-4 its
+layer densities, and l2-signoff-1 the whole sign-off run of l2-route-3's
+layout with ``--record`` (29 of 30 checks passed, rtl failed once and passed
+alone).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run with
 ``--record`` of each configuration (run route-9 for release 1.0, run
