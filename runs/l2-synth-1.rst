@@ -37,7 +37,7 @@ The patched RTL at four lanes was synthesized under release 1.0's top and
 proved equal to release 1.1's RTL (``make l2-rtl-equiv``)::
 
    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 11
-   eqcheck exit 0 after 18 s
+   (18 s)
 
 2. Outline
 ==========
