@@ -10,6 +10,14 @@
 include = "signoff/hepatica_bev_l2.limits.toml"
 design  = "$build/source/design.json"
 
+# Tool time-outs doubled. In a whole run the comparison of the routed netlist
+# with the RTL shares the machine with the bench, coverage, mutants and
+# gate-level runs and took 37 to 54 minutes, against 5 alone. In run
+# l2-signoff-1 it turned after 42 minutes to a second, optimised reading of
+# the RTL, which paired 1,755 registers with none and failed. A time-out is
+# the likeliest cause; the same layout passed the check alone.
+patience = 2
+
 # Another build folder can be judged with -D build=FOLDER
 [vars]
 build = "build/hepatica_bev_l2"
