@@ -275,7 +275,11 @@ for release 1.2. The following points are added.
 Release 1.3 is the macro ``hepatica_bev_l2``: the function of release 1.1 at
 two lanes, closed at 127.5 MHz (63.75 M cells/s) in an outline of its own,
 with ten SRAM macros. Its layout is that of run l2-route-3
-(``runs/l2-route-3.rst``).
+(``runs/l2-route-3.rst``). Its release commit is f653fad, whose code is
+that of commit 8f99e47 with the derivative's sign-off time-outs doubled.
+It was signed off with the release bars in run release-1.3, from a clean
+checkout beside releases 1.0, 1.1 and 1.2: SIGNOFF PASS, 31 checks, with
+the figures recorded by run l2-signoff-1 (``runs/release-1.3.rst``).
 
 7.1 Change at the ports
 -----------------------
@@ -342,6 +346,14 @@ added.
   edge to the bypass beside the synchronizer above the evidence column; the
   reset trees are aimed at 3.2 ns to keep recovery, with +1.198 ns left.
 * The skew of the core clock at the registers is 0.457 ns at the slow corner.
+* In run l2-signoff-1 the rtl check turned after 42 minutes to a second,
+  optimised reading of the RTL and failed, while it passed alone on the
+  same layout. The derivative's sign-off configuration doubles the
+  command's time-outs (``patience = 2``), and the check then passed in run
+  release-1.3; that a time-out caused the failure is the likeliest reading,
+  not a proved one.
+* The rtl check rests 118 of 36,980 compare points on 20,000 random cycles
+  rather than a proof, as the sign-off command notes.
 * The landing check runs the derivative's flow, checks, netlist simulations
   and proof, views and the sign-off command's lock, design, bench and rebuilt
   checks, but leaves its coverage, mutants, gate-level simulation and the

@@ -38,6 +38,7 @@ rel-1.2     three releases, release bars, PASS     0.192     0.000  0.105  0    
 l2-route-1  derivative GDS, slack and electrical   0.736     0.000  0.105  10        0    2,669,427 (70.3%)
 l2-route-2  derivative, whole run: slack, mutants  0.660     0.000  0.101  0         0    2,678,243 (70.6%)
 l2-route-3  derivative GDS, slack and electrical   0.922     0.000  0.072  0         0    2,695,533 (71.0%)
+rel-1.3     four releases, release bars, PASS      0.922     0.000  0.072  0         0    2,695,533 (71.0%)
 ==========  =====================================  ========  =====  =====  ========  ===  =================
 
 Trials in a scratch folder between these runs are not listed, except where a
@@ -50,7 +51,11 @@ tracks (``l2-route-1.rst``). Runs l2-synth-1, l2-bench-1 and l2-bench-2
 recorded its synthesis and floorplan fit and its bench, density-4 its
 layer densities, and l2-signoff-1 the whole sign-off run of l2-route-3's
 layout with ``--record`` (29 of 30 checks passed, rtl failed once and passed
-alone).
+alone). Row rel-1.3 is run release-1.3, the four releases rebuilt from a
+clean checkout and signed off with the release bars, all four SIGNOFF PASS;
+its slacks are the derivative's, whose run was started by hand in the same
+clone after the make target refused ``--record`` beside ``--release``
+(``release-1.3.rst``).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run with
 ``--record`` of each configuration (run route-9 for release 1.0, run
