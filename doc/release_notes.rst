@@ -279,7 +279,9 @@ with ten SRAM macros. Its layout is that of run l2-route-3
 that of commit 8f99e47 with the derivative's sign-off time-outs doubled.
 It was signed off with the release bars in run release-1.3, from a clean
 checkout beside releases 1.0, 1.1 and 1.2: SIGNOFF PASS, 31 checks, with
-the figures recorded by run l2-signoff-1 (``runs/release-1.3.rst``).
+the figures recorded by run l2-signoff-1 (``runs/release-1.3.rst``), and
+again in run release-1.3b, ``make signoff`` with the release bars on all
+four releases, which ended with status 0 (``runs/release-1.3b.rst``).
 
 7.1 Change at the ports
 -----------------------

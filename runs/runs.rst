@@ -39,6 +39,7 @@ l2-route-1  derivative GDS, slack and electrical   0.736     0.000  0.105  10   
 l2-route-2  derivative, whole run: slack, mutants  0.660     0.000  0.101  0         0    2,678,243 (70.6%)
 l2-route-3  derivative GDS, slack and electrical   0.922     0.000  0.072  0         0    2,695,533 (71.0%)
 rel-1.3     four releases, release bars, PASS      0.922     0.000  0.072  0         0    2,695,533 (71.0%)
+rel-1.3b    make signoff, release bars, all PASS   0.922     0.000  0.072  0         0    2,695,533 (71.0%)
 ==========  =====================================  ========  =====  =====  ========  ===  =================
 
 Trials in a scratch folder between these runs are not listed, except where a
@@ -55,7 +56,9 @@ alone). Row rel-1.3 is run release-1.3, the four releases rebuilt from a
 clean checkout and signed off with the release bars, all four SIGNOFF PASS;
 its slacks are the derivative's, whose run was started by hand in the same
 clone after the make target refused ``--record`` beside ``--release``
-(``release-1.3.rst``).
+(``release-1.3.rst``). Row rel-1.3b is run release-1.3b, the same target
+with the release bars alone, which ended with status 0 and all four
+releases SIGNOFF PASS (``release-1.3b.rst``).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run with
 ``--record`` of each configuration (run route-9 for release 1.0, run
