@@ -16,6 +16,11 @@ COPY = re.compile(r"^(.+)_copy(\d+)$")
 # Gates that a copy's input may pass before it meets its original's source
 GATE_DEPTH = 4
 
+# Leaf nets over which two cones are compared, at most
+LEAF_LIMIT = 12
+
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[01](?!\w)|[!'*&^+|()])\s*")
+
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -52,6 +57,119 @@ def written(name):
 
 
 # ------------------------------------------------------------------------------
+# Liberty functions
+# ------------------------------------------------------------------------------
+
+class ConeError(Exception):
+    pass
+
+
+def parse_function(text, inputs):
+    """A Liberty function as nested tuples over the given input pins. Operators
+    bind in the order !, *, ^, +, and & and | stand for * and +."""
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if match is None:
+            raise ConeError(f"cannot read function {text!r}")
+        tokens.append(match.group(1))
+        position = match.end()
+    if not tokens:
+        raise ConeError("empty function")
+    index = 0
+
+    def peek():
+        return tokens[index] if index < len(tokens) else None
+
+    def take():
+        nonlocal index
+        index += 1
+        return tokens[index - 1]
+
+    def binary(kind, operators, operand):
+        tree = operand()
+        while peek() in operators:
+            take()
+            tree = (kind, tree, operand())
+        return tree
+
+    def either():
+        return binary("or", ("+", "|"), exclusive)
+
+    def exclusive():
+        return binary("xor", ("^",), both)
+
+    def both():
+        return binary("and", ("*", "&"), unary)
+
+    def unary():
+        if peek() == "!":
+            take()
+            return ("not", unary())
+        tree = primary()
+        while peek() == "'":
+            take()
+            tree = ("not", tree)
+        return tree
+
+    def primary():
+        token = take() if peek() is not None else None
+        if token == "(":
+            tree = either()
+            if peek() != ")":
+                raise ConeError(f"unbalanced parentheses in {text!r}")
+            take()
+            return tree
+        if token in ("0", "1"):
+            return ("constant", int(token))
+        if token in inputs:
+            return ("net", token)
+        raise ConeError(f"unexpected {token!r} in function {text!r}")
+
+    tree = either()
+    if peek() is not None:
+        raise ConeError(f"unexpected {peek()!r} in function {text!r}")
+    return tree
+
+
+def substitute(tree, nets):
+    if tree[0] == "net":
+        return nets[tree[1]]
+    if tree[0] == "constant":
+        return tree
+    return (tree[0],) + tuple(substitute(branch, nets) for branch in tree[1:])
+
+
+def evaluate(tree, values, mask):
+    """A function over every row of a truth table at once, one bit a row."""
+    kind = tree[0]
+    if kind == "net":
+        return values[tree[1]]
+    if kind == "constant":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return mask ^ evaluate(tree[1], values, mask)
+    first = evaluate(tree[1], values, mask)
+    second = evaluate(tree[2], values, mask)
+    if kind == "and":
+        return first & second
+    if kind == "xor":
+        return first ^ second
+    return first | second
+
+
+def leaves(tree, found):
+    if tree[0] == "net":
+        found.add(tree[1])
+    for branch in tree[1:]:
+        if isinstance(branch, tuple):
+            leaves(branch, found)
+    return found
+
+
+# ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 
@@ -62,6 +180,7 @@ class Sources:
     def __init__(self, instances, assigns, cells):
         self.assigns = assigns
         self.cells = cells
+        self.functions = {}
         self.drivers = {}
         self.instances = {}
         for name, master, pins, _, _ in instances:
@@ -106,8 +225,17 @@ class Sources:
         same polarity, or outputs of the same pin of two combinational gates of
         one kind (drive strength aside) whose inputs are equal in turn, to a
         depth of gates. Timing repair clones a gate in front of a register copy,
-        so a copy's input can come from such a twin. The second value tells
-        whether either way passed a register copy."""
+        so a copy's input can come from such a twin, and it also rebuilds such
+        gates from other cells, so failing that the cones behind both nets are
+        compared as Boolean functions of their leaf nets. The second value
+        tells whether either way passed a register copy."""
+        same, through = self.twins(first, second, depth)
+        if same:
+            return True, through
+        same, cone_through = self.same_function(first, second, depth)
+        return same, through or cone_through
+
+    def twins(self, first, second, depth):
         (first_root, first_inverted), first_through = self.source(first)
         (second_root, second_inverted), second_through = self.source(second)
         through = first_through or second_through
@@ -137,6 +265,75 @@ class Sources:
             if not same:
                 return False, through
         return True, through
+
+    def gate_function(self, master, pin):
+        """The function of a combinational output over its input pins, or None
+        where the net it drives ends a cone."""
+        key = (master, pin)
+        if key not in self.functions:
+            library = self.cells.get(master, {})
+            inputs = {name for name, info in library.items() if info.get("direction") == "input"}
+            text = library.get(pin, {}).get("function", "")
+            sequential = any(info.get("function") in ("IQ", "IQN") for info in library.values())
+            if sequential or not text or not inputs:
+                self.functions[key] = None
+            else:
+                tree = parse_function(text, inputs)
+                # A three-state driver's function leaves out its enable, so
+                # its output is taken as it stands.
+                self.functions[key] = tree if leaves(tree, set()) == inputs else None
+        return self.functions[key]
+
+    def cone(self, net, depth):
+        """The function behind a net over its leaf nets, down to a depth of
+        gates, and whether the way passed a register copy."""
+        (root, inverted), through = self.source(net)
+        tree = ("net", root)
+        driver = self.drivers.get(root)
+        if depth > 0 and driver is not None:
+            name, master, pin = driver
+            function = self.gate_function(master, pin)
+            if function is not None:
+                nets = {}
+                for input_pin in leaves(function, set()):
+                    input_net = self.instances[name][1].get(input_pin, "")
+                    if not input_net:
+                        raise ConeError(f"{name} leaves input {input_pin} open")
+                    nets[input_pin], input_through = self.cone(input_net, depth - 1)
+                    through |= input_through
+                tree = substitute(function, nets)
+        if inverted:
+            tree = ("not", tree)
+        return tree, through
+
+    def same_function(self, first, second, depth):
+        """Whether two cones compute the same function over every assignment
+        of their leaf nets. A cone beyond the leaf limit, or one with an open
+        input or a function that cannot be read, is never the same."""
+        try:
+            first_tree, first_through = self.cone(first, depth)
+            second_tree, second_through = self.cone(second, depth)
+        except ConeError:
+            return False, False
+        through = first_through or second_through
+        names = sorted(leaves(first_tree, set()) | leaves(second_tree, set()))
+        if len(names) > LEAF_LIMIT:
+            return False, through
+
+        # Truth table columns
+        rows = 1 << len(names)
+        mask = (1 << rows) - 1
+        values = {}
+        for index, name in enumerate(names):
+            span = 1 << index
+            block = ((1 << span) - 1) << span
+            column = 0
+            for start in range(0, rows, 2 * span):
+                column |= block << start
+            values[name] = column
+
+        same = evaluate(first_tree, values, mask) == evaluate(second_tree, values, mask)
+        return same, through
 
     def constant(self, net):
         """Whether a net is tied, directly or through buffers."""
@@ -196,8 +393,9 @@ def merge(text, cells, buffer_cell, buffer_input, buffer_output,
             continue
 
         # Every input must come from the same source with the same polarity,
-        # through buffers, inverters and other copies only, or from twin gates
-        # whose inputs do (Sources.equal), so the copy loads what the original
+        # through buffers, inverters and other copies only, from twin gates
+        # whose inputs do, or from gates of the same function over the same
+        # leaf nets (Sources.equal), so the copy loads what the original
         # loads at every edge. A source behind another copy
         # is the same only once that copy holds its original's state, which a
         # shared reset ensures, so a copy without a reset may not use one. The
