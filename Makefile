@@ -79,7 +79,8 @@ PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CORE_CHAINS SCAN_FABRIC_CH
                  SCAN_NO_TAIL SCAN_ROW_BIN PNR_EXE
 
 $(BUILD)/3_1_global.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl,$(PLACE_SETTINGS))
+	$(call stamp,$(strip $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl \
+	  $(BASE_PLACE_INPUTS)),$(strip $(PLACE_SETTINGS) $(BASE_PLACE_SETTINGS)))
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	$(PNR_RUN) flow/place.tcl > $(BUILD)/3_1_global.log 2>&1
@@ -134,7 +135,8 @@ GRT_SETTINGS = GRT_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN $(REPAIR_SETTIN
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE
 
 $(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/repair_aims.tcl,$(GRT_SETTINGS))
+	$(call stamp,$(strip $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/repair_aims.tcl \
+	  $(BASE_GRT_INPUTS)),$(strip $(GRT_SETTINGS) $(BASE_GRT_SETTINGS)))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
 	$(PNR_RUN) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1
@@ -278,6 +280,22 @@ test-check-route: $(BUILD)/final.odb
 	  status=$$?; grep -q "^Fanout: FAIL" $(BUILD)/check_test/fanout_tight.log && [ $$status -ne 0 ] && \
 	  echo "fanout test: pass (a limit of 16 sinks fails)"
 
+# The spare check of the placed and the routed block, its test on damaged
+# copies, and the spare table of the views. The scripts are the spare-cell
+# base's own, in its source copy.
+.PHONY: check-spares test-check-spares spare-table
+
+check-spares: $(BUILD)/3_3_detailed.odb $(BUILD)/final.odb
+	python3 flow/check_spares.py $(PLACED_DEF) --before-clock-tree --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	python3 flow/check_spares.py $(ROUTED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+test-check-spares: $(BUILD)/final.odb
+	python3 tests/check_spares_test.py --build-dir $(BUILD)
+
+spare-table: $(BUILD)/final.odb
+	mkdir -p $(VIEWS)
+	python3 flow/spare_table.py $(ROUTED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) -o $(VIEWS)/$(DESIGN_NAME)_spares.tsv
+
 early: $(BUILD)/3_3_detailed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out build/signoff/$(DESIGN_NAME).early
 
@@ -344,6 +362,16 @@ fill-exposure: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl
 	  > $(FIGURES_DIR)/fill_exposure.rpt
 	@cat $(FIGURES_DIR)/fill_exposure.rpt
 
+# The raw core reset of scan shift: its delay from the pin to the
+# synchronizer's bypass, and its recovery slack at the slow corner. The
+# script is the spare-cell base's own, in its source copy.
+.PHONY: reset-path
+
+reset-path: $(BUILD)/final.odb flow/scale_spef.tcl
+	mkdir -p $(FIGURES_DIR)
+	FIGURES_DIR=$(FIGURES_DIR) $(PNR_RUN) flow/reset_path.tcl > $(FIGURES_DIR)/reset_path.log 2>&1; status=$$?; \
+	  cat $(FIGURES_DIR)/reset_path.rpt 2>/dev/null || tail -n 5 $(FIGURES_DIR)/reset_path.log; exit $$status
+
 # Sign-off must have timed the same routed layout (make signoff).
 correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correlation.py
 	mkdir -p $(FIGURES_DIR)/correlation
@@ -362,35 +390,37 @@ correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correl
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: every stage to GDS of release 1.0, of the release 1.1
-# ECO on it, of release 1.2 (the 140 MHz grade) and of release 1.3 (the
-# two-lane derivative), the whole sign-off command on each, then the
-# project's own checks of the four routed blocks and their netlists (scan
-# shift, four-state reset and equivalence of the routed netlist). The checks
-# run even when sign-off fails, and the target fails if any does. The flows
-# go in two lanes, each build folder at its own thread count: release 1.0 and
-# then the ECO on it in one, the grade and then the derivative in the other.
-# The sign-off runs then go in two lanes of SIGNOFF_JOBS jobs each, release
-# 1.0 and then the ECO in one, the grade and then the derivative in the
-# other: one run holds about 9 to 11 GB in its own process and up to 10 GB
-# more in its DRC decks and timing sessions, so three side by side would not
-# fit in 48 GB (a third job beside two runs was killed for memory once),
-# while two do.
+# ECO on it, of release 1.2 (the 140 MHz grade), of release 1.3 (the
+# two-lane derivative) and of release 1.4 (the spare-cell base), the whole
+# sign-off command on each, then the project's own checks of the five routed
+# blocks and their netlists (scan shift, four-state reset and equivalence of
+# the routed netlist). The checks run even when sign-off fails, and the
+# target fails if any does. The flows go in two lanes, each build folder at
+# its own thread count: release 1.0, the ECO on it and the base in one, the
+# grade and the derivative in the other. The sign-off runs then go in two
+# lanes of SIGNOFF_JOBS jobs each, release 1.0, the ECO and the base in one,
+# the grade and the derivative in the other: one run holds about 9 to 11 GB
+# in its own process and up to 10 GB more in its DRC decks and timing
+# sessions, so three side by side would not fit in the machine's 48 GiB (a
+# third job beside two runs was killed for memory once), while two do.
 SIGNOFF_JOBS ?= 4
 # --record writes the figures of a passing run to runs/signoff.csv. The
-# ECO's, the grade's and the derivative's runs take ECO_SIGNOFF_ARGS,
-# G140_SIGNOFF_ARGS and L2_SIGNOFF_ARGS, by default the same as release
-# 1.0's.
+# ECO's, the grade's, the derivative's and the base's runs take
+# ECO_SIGNOFF_ARGS, G140_SIGNOFF_ARGS, L2_SIGNOFF_ARGS and SP_SIGNOFF_ARGS,
+# by default the same as release 1.0's.
 SIGNOFF_ARGS      ?=
 ECO_SIGNOFF_ARGS  ?= $(SIGNOFF_ARGS)
 G140_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 L2_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
+SP_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G140_BUILD) $(L2_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G140_BUILD) $(L2_BUILD) $(SP_BUILD)
 	status=0; \
-	  { $(MAKE) gds views && $(MAKE) eco-synth && $(MAKE) eco-gds && $(MAKE) eco-views; } & releases_1_0_and_1_1=$$!; \
+	  { $(MAKE) gds views && $(MAKE) eco-synth && $(MAKE) eco-gds && $(MAKE) eco-views && \
+	    $(MAKE) sp-gds sp-views sp-spare-table; } & releases_1_0_1_1_and_1_4=$$!; \
 	  { $(MAKE) g140-gds g140-views && $(MAKE) l2-gds l2-views; } & releases_1_2_and_1_3=$$!; \
-	  wait $$releases_1_0_and_1_1 || status=1; \
+	  wait $$releases_1_0_1_1_and_1_4 || status=1; \
 	  wait $$releases_1_2_and_1_3 || status=1; \
 	  exit $$status
 	status=0; \
@@ -398,22 +428,25 @@ signoff:
 	  { signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
 	      > build/signoff/$(DESIGN_NAME).log 2>&1; first=$$?; \
 	    signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_NAME) $(ECO_SIGNOFF_ARGS) \
-	      > build/signoff/$(ECO_NAME).log 2>&1 && exit $$first; } & releases_1_0_and_1_1=$$!; \
+	      > build/signoff/$(ECO_NAME).log 2>&1; second=$$?; \
+	    signoff run signoff/$(SP_NAME).toml -j $(SIGNOFF_JOBS) --out $(SP_SIGNOFF_OUT) $(SP_SIGNOFF_ARGS) \
+	      > build/signoff/$(SP_NAME).log 2>&1 && exit $$(( first | second )); } & releases_1_0_1_1_and_1_4=$$!; \
 	  { signoff run signoff/$(G140_NAME).toml -j $(SIGNOFF_JOBS) --out $(G140_SIGNOFF_OUT) $(G140_SIGNOFF_ARGS) \
 	      > build/signoff/$(G140_NAME).log 2>&1; first=$$?; \
 	    signoff run signoff/$(L2_NAME).toml -j $(SIGNOFF_JOBS) --out $(L2_SIGNOFF_OUT) $(L2_SIGNOFF_ARGS) \
 	      > build/signoff/$(L2_NAME).log 2>&1 && exit $$first; } & releases_1_2_and_1_3=$$!; \
-	  wait $$releases_1_0_and_1_1 || status=1; \
+	  wait $$releases_1_0_1_1_and_1_4 || status=1; \
 	  wait $$releases_1_2_and_1_3 || status=1; \
 	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log build/signoff/$(G140_NAME).log \
-	    build/signoff/$(L2_NAME).log; \
+	    build/signoff/$(L2_NAME).log build/signoff/$(SP_NAME).log; \
 	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim || status=1; \
 	  $(MAKE) -k figures fill-exposure correlation || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
 	  $(MAKE) -k eco-check eco-netlist-checks || status=1; \
 	  $(MAKE) -k $(foreach release,$(RELEASES),check-release-$(release) test-check-release-$(release)) \
-	    g140-check-lef || status=1; \
+	    $(foreach release,$(COMMAND_RELEASES),check-commands-$(release) test-check-commands-$(release)) \
+	    g140-check-lef sp-check-lef || status=1; \
 	  $(MAKE) -k g140-check-floorplan g140-check-route g140-stages-routed g140-fanout || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final g140-scan-sim g140-xprop-sim g140-equiv || status=1; \
 	  $(MAKE) -k g140-figures g140-fill-exposure g140-correlation || status=1; \
@@ -421,6 +454,10 @@ signoff:
 	  $(MAKE) -k l2-check-floorplan l2-test-check l2-check-route l2-stages-routed l2-fanout || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final l2-scan-sim l2-test-scan-sim l2-xprop-sim l2-equiv || status=1; \
 	  $(MAKE) -k l2-figures l2-fill-exposure l2-correlation || status=1; \
+	  $(MAKE) -k sp-check-floorplan sp-test-check sp-check-spares sp-test-check-spares || status=1; \
+	  $(MAKE) -k sp-check-route sp-stages-routed sp-fanout || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-xprop-sim sp-equiv || status=1; \
+	  $(MAKE) -k sp-figures sp-fill-exposure sp-correlation || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
@@ -593,23 +630,25 @@ eco-netlist-checks: $(ECO_BUILD)/final.v eco-synth
 # Files of the earlier releases
 # ------------------------------------------------------------------------------
 
-# The files that build releases 1.0, 1.1 and 1.2 stay as at their release
-# commits. Release 1.1's frozen start is release 1.0's routed database, which
-# must rebuild byte for byte, so release 1.0's set is every input of its
-# stages through the GDS and the views, the settings file and the tool
-# command lines. Release 1.1's set is the patches of eco/, its ECO stage, its
+# The files that build releases 1.0 to 1.3 stay as at their release commits.
+# Release 1.1's frozen start is release 1.0's routed database, which must
+# rebuild byte for byte, so release 1.0's set is every input of its stages
+# through the GDS and the views, the settings file and the tool command
+# lines. Release 1.1's set is the patches of eco/, its ECO stage, its
 # sign-off configuration and its committed views; release 1.2's is the files
-# of grade140/, its sign-off configuration and its committed views. The
-# Makefile is in no set: it gained the later releases' targets, and its stage
-# recipes take their settings from the files listed.
+# of grade140/, and release 1.3's those of l2/, each with its sign-off
+# configuration and its committed views. The Makefile is in no set: it
+# gained the later releases' targets, so the commands that it gives for the
+# builds of releases 1.2 and 1.3 are compared apart (check-commands-R).
 #
 # check-release-R compares each file of release R with its sum at the
-# release commit in flow/release_R.sha256, which release-R-sums writes from
-# that commit's files. The list itself must equal the sums' list, so a new
+# release commit in RELEASE_SUMS_R, which release-R-sums writes from that
+# commit's files. The sums of release 1.3 on stand in releases/, outside
+# the folders that the later releases' source copies take. The list itself must equal the sums' list, so a new
 # file of a set fails the check too. test-check-release-R changes one listed
 # file of a copy by one line, and passes only when the check then fails and
 # names that file.
-RELEASES = 1.0 1.1 1.2
+RELEASES = 1.0 1.1 1.2 1.3
 
 RELEASE_COMMIT_1.0  = 7a167e2
 RELEASE_FILES_1.0   = $(sort $(filter-out /% $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(ROUTE_COMMON) \
@@ -631,6 +670,16 @@ RELEASE_FILES_1.2   = $(sort $(G140_OWN) $(G140_PATCHES) signoff/$(G140_NAME).to
                         $(addprefix views/1.2/,$(COMMITTED_VIEWS)))
 RELEASE_CHANGED_1.2 = grade140/flow/config.mk
 
+RELEASE_COMMIT_1.3  = f653fad
+RELEASE_FILES_1.3   = $(sort $(L2_OWN) $(L2_PATCHES) signoff/$(L2_NAME).toml \
+                        $(addprefix views/1.3/,$(L2_COMMITTED_VIEWS)))
+RELEASE_CHANGED_1.3 = l2/flow/config.mk
+
+RELEASE_SUMS_1.0 = flow/release_1.0.sha256
+RELEASE_SUMS_1.1 = flow/release_1.1.sha256
+RELEASE_SUMS_1.2 = flow/release_1.2.sha256
+RELEASE_SUMS_1.3 = releases/release_1.3.sha256
+
 RELEASE_CHECK_ROOT ?= .
 RELEASE_WORK        = build/releases
 
@@ -643,17 +692,17 @@ $(foreach release,$(RELEASES),release-$(release)-sums): release-%-sums:
 	   for file in $(RELEASE_FILES_$*); do \
 	     git cat-file -e $(RELEASE_COMMIT_$*):$$file || exit 1; \
 	     sum=$$(git show $(RELEASE_COMMIT_$*):$$file | sha256sum | cut -d' ' -f1); \
-	     echo "$$sum  $$file"; done; } > flow/release_$*.sha256
+	     echo "$$sum  $$file"; done; } > $(RELEASE_SUMS_$*)
 
 $(foreach release,$(RELEASES),check-release-$(release)): check-release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no such release"; exit 1; }
 	@mkdir -p $(RELEASE_WORK)
-	@grep -v '^#' flow/release_$*.sha256 | sed 's/^[0-9a-f]*  //' > $(RELEASE_WORK)/release_$*.listed
+	@grep -v '^#' $(RELEASE_SUMS_$*) | sed 's/^[0-9a-f]*  //' > $(RELEASE_WORK)/release_$*.listed
 	@printf '%s\n' $(RELEASE_FILES_$*) > $(RELEASE_WORK)/release_$*.inputs
 	@diff $(RELEASE_WORK)/release_$*.listed $(RELEASE_WORK)/release_$*.inputs > $(RELEASE_WORK)/release_$*.diff || \
-	  { echo "release $*: the files differ from the list of flow/release_$*.sha256:"; \
+	  { echo "release $*: the files differ from the list of $(RELEASE_SUMS_$*):"; \
 	    cat $(RELEASE_WORK)/release_$*.diff; exit 1; }
-	@cd $(RELEASE_CHECK_ROOT) && grep -v '^#' $(abspath flow/release_$*.sha256) | sha256sum --strict --quiet -c - \
+	@cd $(RELEASE_CHECK_ROOT) && grep -v '^#' $(abspath $(RELEASE_SUMS_$*)) | sha256sum --strict --quiet -c - \
 	  && echo "release $*: $$(wc -l < $(RELEASE_WORK)/release_$*.inputs) files equal those of commit $(RELEASE_COMMIT_$*)"
 
 $(foreach release,$(RELEASES),test-check-release-$(release)): test-check-release-%:
@@ -667,6 +716,79 @@ $(foreach release,$(RELEASES),test-check-release-$(release)): test-check-release
 	  if [ $$status -ne 0 ] && grep -q "^$(RELEASE_CHANGED_$*): FAILED" $(RELEASE_WORK)/release_$*_bad/run.log; then \
 	    echo "release $* check test: pass (a changed $(RELEASE_CHANGED_$*) fails)"; \
 	  else echo "release $* check test: FAIL (the changed file was not caught)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Commands of the builds of releases 1.2 and 1.3
+# ------------------------------------------------------------------------------
+
+# check-commands-R builds release R's source copy into a scratch build folder
+# and compares the commands that make would then run for its GDS and views
+# (a dry run) with those that the release commit's Makefile gives, in
+# releases/release_R.commands, which release-R-commands writes from a work
+# tree of that commit. Paths of the project and of the scratch folder are
+# written as ROOT and BUILD, runs of blanks as one. Dropped are Python's
+# byte-code caches, which the tests leave in the copied folders, the release
+# sums in flow/, which the copies take along and no stage reads, and the
+# empty settings in the stamps, which change no command. Release 1.3 added
+# two sums and two floorplan settings that are empty for the four-lane
+# builds. test-check-commands-R
+# changes one recipe of the copy's Makefile, and passes only when the check
+# then fails.
+COMMAND_RELEASES     = 1.2 1.3
+COMMANDS_BUILD_1.2   = G140_BUILD
+COMMANDS_SOURCE_1.2  = g140-source
+COMMANDS_TARGETS_1.2 = g140-gds g140-views
+COMMANDS_BUILD_1.3   = L2_BUILD
+COMMANDS_SOURCE_1.3  = l2-source
+COMMANDS_TARGETS_1.3 = l2-gds l2-views
+# A sed script run on the copy's Makefile before the dry run, for the test
+COMMANDS_EDIT       ?=
+COMMANDS_CHANGE      = s,flow/gds.py --def,flow/gds.py --merge --def,
+
+.PHONY: $(foreach release,$(COMMAND_RELEASES),release-$(release)-commands check-commands-$(release) \
+          test-check-commands-$(release))
+
+# Dry run of release $(1) in the tree $(2), normalized into $(3)
+define release_commands
+	rm -rf $(RELEASE_WORK)/commands_$(1)
+	mkdir -p $(RELEASE_WORK)/commands_$(1)
+	$(MAKE) --no-print-directory -C $(2) $(COMMANDS_BUILD_$(1))=$(abspath $(RELEASE_WORK)/commands_$(1)/build) \
+	  $(COMMANDS_SOURCE_$(1)) > $(RELEASE_WORK)/commands_$(1)/source.log 2>&1
+	$(if $(COMMANDS_EDIT),sed -i -e '$(COMMANDS_EDIT)' $(RELEASE_WORK)/commands_$(1)/build/source/Makefile)
+	$(MAKE) --no-print-directory -n -C $(2) $(COMMANDS_BUILD_$(1))=$(abspath $(RELEASE_WORK)/commands_$(1)/build) \
+	  $(COMMANDS_TARGETS_$(1)) > $(RELEASE_WORK)/commands_$(1)/dry_run.log 2>&1
+	root=$$(cd $(2) && pwd -P); \
+	  sed -e 's|$(abspath $(RELEASE_WORK)/commands_$(1)/build)|BUILD|g' -e "s|$$root|ROOT|g" -e 's|$(abspath $(2))|ROOT|g' \
+	  -e 's| [^ ]*/__pycache__/[^ ]*||g' -e 's| flow/release_[0-9.]*\.sha256||g' -e "s/ '[A-Z0-9_]*='//g" \
+	  -e 's/[[:space:]]\+/ /g' -e 's/ $$//' \
+	  $(RELEASE_WORK)/commands_$(1)/dry_run.log > $(3)
+endef
+
+# Generated from the release commit's work tree; needs the project's history.
+$(foreach release,$(COMMAND_RELEASES),release-$(release)-commands): release-%-commands:
+	rm -rf $(RELEASE_WORK)/tree_$*
+	git worktree prune
+	git worktree add --detach $(RELEASE_WORK)/tree_$* $(RELEASE_COMMIT_$*)
+	$(call release_commands,$*,$(RELEASE_WORK)/tree_$*,$(RELEASE_WORK)/commands_$*.dry)
+	git worktree remove --force $(RELEASE_WORK)/tree_$*
+	{ echo "# Generated by make release-$*-commands from commit $(RELEASE_COMMIT_$*): the commands of a dry"; \
+	  echo "# run of $(COMMANDS_TARGETS_$*) after $(COMMANDS_SOURCE_$*). Do not edit."; \
+	  cat $(RELEASE_WORK)/commands_$*.dry; } > releases/release_$*.commands
+
+$(foreach release,$(COMMAND_RELEASES),check-commands-$(release)): check-commands-%:
+	$(call release_commands,$*,.,$(RELEASE_WORK)/commands_$*.dry)
+	@grep -v '^#' releases/release_$*.commands > $(RELEASE_WORK)/commands_$*.expected
+	@diff $(RELEASE_WORK)/commands_$*.expected $(RELEASE_WORK)/commands_$*.dry > $(RELEASE_WORK)/commands_$*.diff || \
+	  { echo "release $*: the commands of $(COMMANDS_TARGETS_$*) differ from those of commit $(RELEASE_COMMIT_$*):"; \
+	    head -n 20 $(RELEASE_WORK)/commands_$*.diff; exit 1; }
+	@echo "release $*: $$(wc -l < $(RELEASE_WORK)/commands_$*.dry) lines of commands of $(COMMANDS_TARGETS_$*) equal those of commit $(RELEASE_COMMIT_$*)"
+
+$(foreach release,$(COMMAND_RELEASES),test-check-commands-$(release)): test-check-commands-%:
+	@$(MAKE) --no-print-directory check-commands-$* COMMANDS_EDIT='$(COMMANDS_CHANGE)' \
+	  > $(RELEASE_WORK)/commands_$*_bad.log 2>&1; status=$$?; tail -n 6 $(RELEASE_WORK)/commands_$*_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "^release $*: the commands of .* differ" $(RELEASE_WORK)/commands_$*_bad.log; then \
+	    echo "release $* commands test: pass (a changed recipe fails)"; \
+	  else echo "release $* commands test: FAIL (the changed recipe was not caught)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Release 1.2: the 140 MHz grade of release 1.1
@@ -834,12 +956,82 @@ runs/$(L2_NAME)_routed.png: $(L2_BUILD)/final.def flow/picture.tcl
 	  $(VIEW_RUN) flow/picture.tcl > $(L2_BUILD)/picture_routed.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Release 1.4: the spare-cell base
+# ------------------------------------------------------------------------------
+
+# The base is release 1.1's source implemented again from synthesis in
+# release 1.0's outline and pins, with spare clusters in the rows, one free
+# load on every net and decoupling cells. Its source copy is built as the
+# grade's: the project's files with the patches of eco/, then every file of
+# spares/ laid over them at the same path, then the patches of spares/ in
+# name order. sp-TARGET runs any target of the project in that copy, with the
+# base's build folder. Its views name the macro hepatica_bev, as those of
+# releases 1.0 to 1.2 do.
+SP_NAME    = $(DESIGN_NAME)_spares
+SP_BUILD   = build/$(SP_NAME)
+SP_SOURCE  = $(SP_BUILD)/source
+SP_COPIED  = Makefile flow constraints tools rtl tb model tests design.json
+SP_OWN     = $(shell find spares -type f ! -name '*.patch' ! -name '*.rst' | sort)
+SP_PATCHES = $(sort $(wildcard spares/*.patch))
+
+$(SP_BUILD)/source.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(SP_PATCHES) $(SP_OWN) \
+	  $(shell find $(filter-out Makefile design.json,$(SP_COPIED)) -type f | sort) Makefile design.json,SP_COPIED)
+
+$(SP_SOURCE)/design.json: $(SP_BUILD)/source.stamp
+	rm -rf $(SP_SOURCE)
+	@for path in $(SP_COPIED); do \
+	  mkdir -p $(SP_SOURCE)/$$(dirname $$path) && cp -r $$path $(SP_SOURCE)/$$path || exit 1; done
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(SP_SOURCE) < $$patch || exit 1; done
+	@for file in $(patsubst spares/%,%,$(SP_OWN)); do \
+	  echo "base's own $$file"; mkdir -p $(SP_SOURCE)/$$(dirname $$file) && \
+	  cp spares/$$file $(SP_SOURCE)/$$file || exit 1; done
+	@for patch in $(SP_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(SP_SOURCE) < $$patch || exit 1; done
+	sed -i -e 's,"\(rtl\|tb\|model\|tests\)/,"$(SP_SOURCE)/\1/,' $(SP_SOURCE)/design.json
+
+.PHONY: sp-source sp-early sp-views-commit sp-check-lef sp-picture
+
+sp-source: $(SP_SOURCE)/design.json
+
+SP_SIGNOFF_OUT = build/signoff/$(SP_NAME)
+
+sp-%: sp-source
+	$(MAKE) -C $(SP_SOURCE) BUILD_DIR=$(abspath $(SP_BUILD)) SIGNOFF_OUT=$(abspath $(SP_SIGNOFF_OUT)) $*
+
+sp-early: sp-place
+	signoff run signoff/$(SP_NAME).toml --early $(SP_BUILD)/3_3_detailed.def --out build/signoff/$(SP_NAME).early
+
+# Views of release 1.4, committed in views/1.4 with the spare table. The
+# base's outline and pins must equal those of release 1.1, so that a chip
+# takes either view set without changing its floorplan.
+SP_VIEWS = $(SP_BUILD)/views
+
+sp-views-commit:
+	@for view in $(COMMITTED_VIEWS) $(DESIGN_NAME)_spares.tsv; do \
+	  test -s $(SP_VIEWS)/$$view || { echo "missing view: $$view, run make sp-views sp-spare-table first"; exit 1; }; done
+	mkdir -p views/1.4
+	cp $(addprefix $(SP_VIEWS)/,$(COMMITTED_VIEWS) $(DESIGN_NAME)_spares.tsv) views/1.4/
+
+sp-check-lef:
+	python3 flow/check_lef_pins.py views/1.1/$(DESIGN_NAME).lef $(SP_VIEWS)/$(DESIGN_NAME).lef
+
+sp-picture: runs/$(SP_NAME)_routed.png
+
+runs/$(SP_NAME)_routed.png: $(SP_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $(SP_BUILD)/final.def) PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+	  $(VIEW_RUN) flow/picture.tcl > $(SP_BUILD)/picture_routed.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------------------
 
 # The test command of the repository. The function checks of the sign-off
 # command come first because they need only the sources. Release 1.0's flow
-# and that of release 1.3 (the two-lane derivative) then run side by side at
+# and that of release 1.4 (the spare-cell base) then run side by side at
 # full size through detailed routing, each in its own build folder at its
 # own thread count. ci-releases takes release 1.0's routed block and the
 # release 1.1 ECO on it: every check of the routed block, the netlist
@@ -848,19 +1040,21 @@ runs/$(L2_NAME)_routed.png: $(L2_BUILD)/final.def flow/picture.tcl
 # by the sign-off command's equivalence checks; the ECO's stage runs through
 # routing with the router's checks, its views, its netlist checks, and the
 # sign-off command's lock, design, bench, frozen and rebuilt checks on its
-# configuration. ci-derivative runs beside it: the comparison of the files
-# of releases 1.0, 1.1 and 1.2 with their release commits, the proof of the
-# derivative's RTL at four lanes against release 1.1's, the derivative's
-# floorplan, route, stage and fanout checks, its netlist simulations and
-# proof, its views, and the sign-off command's lock, design, bench and
-# rebuilt checks on its configuration. Release 1.2 is held by the
-# comparisons. Left to make signoff: the ECO's and the derivative's coverage,
-# mutants and sign-off equivalence checks, release 1.2's whole build, and the
-# whole sign-off of all four.
+# configuration. ci-base runs beside it: the comparison of the files of
+# releases 1.0 to 1.3 with their release commits and of the commands of the
+# builds of releases 1.2 and 1.3 with those at theirs, the base's floorplan,
+# spare, route, stage and fanout checks, its netlist simulations and proof,
+# its early sign-off, its views with the outline and pin check against
+# release 1.1's, and the sign-off command's lock, design, bench and rebuilt
+# checks on its configuration. Releases 1.2 and 1.3 are held by the
+# comparisons. Left to make signoff: the ECO's and the base's coverage,
+# mutants and sign-off equivalence checks, the sign-off checks of the base's
+# layout, the whole builds of releases 1.2 and 1.3, and the whole sign-off
+# of all five.
 CI_JOBS    ?= 8
-CI_L2_JOBS ?= 4
+CI_SP_JOBS ?= 4
 
-.PHONY: test ci ci-releases ci-derivative
+.PHONY: test ci ci-releases ci-base
 
 test:
 	python3 -m unittest discover -s model
@@ -873,16 +1067,16 @@ test:
 ci: test
 	status=0; \
 	  $(MAKE) final & release_1_0=$$!; \
-	  $(MAKE) l2-final & release_1_3=$$!; \
+	  $(MAKE) sp-final & release_1_4=$$!; \
 	  wait $$release_1_0 || status=1; \
-	  wait $$release_1_3 || status=1; \
+	  wait $$release_1_4 || status=1; \
 	  exit $$status
 	status=0; \
 	  mkdir -p build; \
-	  $(MAKE) ci-derivative > build/ci-derivative.log 2>&1 & derivative=$$!; \
+	  $(MAKE) ci-base > build/ci-base.log 2>&1 & base=$$!; \
 	  $(MAKE) ci-releases || status=1; \
-	  wait $$derivative || { status=1; echo "ci-derivative failed"; }; \
-	  cat build/ci-derivative.log; \
+	  wait $$base || { status=1; echo "ci-base failed"; }; \
+	  cat build/ci-base.log; \
 	  exit $$status
 
 ci-releases:
@@ -903,12 +1097,13 @@ ci-releases:
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,frozen,rebuilt \
 	  -j $(CI_JOBS) --out build/signoff/$(ECO_NAME).function
 
-ci-derivative:
+ci-base:
 	$(MAKE) $(foreach release,$(RELEASES),check-release-$(release) test-check-release-$(release))
-	$(MAKE) l2-rtl-equiv
-	$(MAKE) l2-check-floorplan l2-test-check l2-check-route l2-stages-routed l2-fanout
-	$(MAKE) NETLIST_STAGE=final l2-scan-sim l2-test-scan-sim l2-xprop-sim l2-equiv
-	$(MAKE) l2-early
-	$(MAKE) l2-views
-	signoff run signoff/$(L2_NAME).toml --only lock,design,bench,rebuilt \
-	  -j $(CI_L2_JOBS) --out build/signoff/$(L2_NAME).function
+	$(MAKE) $(foreach release,$(COMMAND_RELEASES),check-commands-$(release) test-check-commands-$(release))
+	$(MAKE) sp-check-floorplan sp-test-check sp-check-spares sp-test-check-spares
+	$(MAKE) sp-check-route sp-stages-routed sp-fanout
+	$(MAKE) NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-xprop-sim sp-equiv
+	$(MAKE) sp-early
+	$(MAKE) sp-views sp-check-lef
+	signoff run signoff/$(SP_NAME).toml --only lock,design,bench,rebuilt \
+	  -j $(CI_SP_JOBS) --out build/signoff/$(SP_NAME).function
