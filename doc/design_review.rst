@@ -432,3 +432,103 @@ and IR were found to hold. The findings are listed below.
        beside release 1.0's and release 1.2's.
      - ``make check-release-1.1`` in the landing check, seen to fail on a
        changed ``eco/rtl.patch`` (``make test-check-release-1.1``)
+
+7 Change 1.4 review
+===================
+
+The plan's change 1.4, the spare-cell base, was reviewed against the
+requirements in the same way, and the cluster's cells and area, the grid's
+count, release 1.0's outline, pins and macros and the tie-off of every spare
+pin were found to hold. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The fill step runs after detailed routing. ``sg13g2_decap_8`` has
+       Metal1 across most of its height, so a decap placed there shorts or
+       breaks spacing against a Metal1 wire that the router ran over an
+       empty site. The landing check stops at detailed routing, so the fault
+       would first show in the release run's DRC and LVS, where IHP allows
+       no waiver.
+     - serious
+     - Decoupling cells are inserted after global routing and before
+       detailed routing, followed by the global connection. The fill step
+       keeps to plain fill cells.
+     - the insertion in ``spares/flow/global_route.tcl``, with 0 router
+       violations after it (run sp-route-1); DRC and LVS of the base's GDS
+       in its whole sign-off run, pending
+   * - S2
+     - With clusters kept out of the channels, a capture flop at the east
+       end of a 60 um channel of the evidence column is about 790 um from
+       the nearest cluster, and the gap above the column, which holds the
+       AHB slave and change 1.1's logic, has none. Along x and y the
+       distance inside the grid reaches 150 um, not the 110 um of the
+       half-diagonal.
+     - serious
+     - Channels and gaps whose rows hold logic get clusters by a cover rule,
+       and every standard cell lies within 150 um along x and y of a whole
+       cluster, reported per unit.
+     - the cover rule (7 clusters in a channel of the evidence column); the
+       spare check's distance per unit, largest 122.7 um (run sp-route-1),
+       seen to fail with cluster 001 removed (``make sp-test-check-spares``)
+   * - S3
+     - Leaves are built with up to 8 sinks and the reset and scan-enable
+       buffers are repaired to the same limit, so a spare flop on the
+       nearest leaf makes it 9. Change 1.1 redone in metal needs hclk
+       leaves and the hclk chain for three flops, a free-running leaf for
+       the synchronizer, and the core reset for the error level.
+     - serious
+     - A fanout limit of 7 for every repair and leaves of 7 sinks, so every
+       clock leaf, reset and scan-enable net keeps a free load. A fix joins
+       the clock, clock gate, reset and chain of its registers, and the
+       spare table names the nearest net of each kind with a free load.
+     - the spare table; the spare check's free loads, seen to fail on a
+       leaf with 8 sinks (``make sp-test-check-spares``); the first
+       metal-only fix on the base, pending
+   * - S4
+     - A cluster has 34 inputs to tie low and 2 high. One tie-low cell
+       drives 34 inputs against the fanout limit of 8.
+     - minor
+     - Five tie-low cells and one tie-high cell a cluster, 21 cells.
+     - the spare check's tie-off item (at most 8 inputs a tie cell, 7 found
+       at most, run sp-route-1)
+   * - S5
+     - The base's RTL carries change 1.1's flops, synchronizer and decode,
+       so its synthesis differs from release 1.0's. Read literally, the plan
+       allowed release 1.0's netlist, which would drop the error interrupt.
+     - minor
+     - The base's own source is synthesized with release 1.0's settings,
+       and its own starting utilization is reported.
+     - synthesis of the base's source, 65.91% at the floorplan (run
+       sp-synth-1); the equivalence proof of the routed netlist against
+       release 1.1's RTL, passed with the spares in
+   * - S6
+     - Release 1.0 kept +0.008 ns of setup with 15% more wire capacitance,
+       and the base is placed afresh with about 3,000 more cells in the
+       rows. Any loss above 8 ps leaves negative setup once the chip's fill
+       is in.
+     - minor
+     - Setup with 15% more wire capacitance at the slow corner is a target
+       of the base at zero or better, and the grade's fill margin is carried
+       over.
+     - ``FILL_SETUP_MARGIN`` of 0.10 ns; the base's fill exposure, +0.090 ns
+       at 15% (run sp-route-1, ``make sp-fill-exposure``)
+   * - S7
+     - With the base in the derivative's place in the landing check,
+       neither release 1.2 nor 1.3 is built there, and the Makefile gains a
+       fifth configuration outside every compared set. An edit that changes
+       the commands of either build would first show in the release run.
+     - minor
+     - The landing check compares the commands that make would run for the
+       builds of releases 1.2 and 1.3 (a dry run) with those at their
+       release commits.
+     - ``make check-commands-1.2`` and ``check-commands-1.3`` in the
+       landing check, seen to fail on a changed recipe (``make
+       test-check-commands-1.2`` and ``test-check-commands-1.3``)

@@ -462,3 +462,106 @@ those of releases 1.0 to 1.2. What a chip changes to take it:
   step must fill over it.
 * **Scan.** The routed netlist has 16 core_clk chains of 692 or 693 flops and
   the hclk chain of 98, on the same 17 scan ports.
+
+13 Release 1.4: the spare-cell base
+===================================
+
+13.1 Taking the base
+--------------------
+
+Release 1.4 is the function of release 1.1 laid out again from synthesis at
+127.5 MHz, with spare cells in the rows for later fixes in the metal and via
+layers alone (Hepatica-BEV Specification, section 23). A chip takes it in
+place of release 1.1 and changes nothing in its floorplan. The macro is
+``hepatica_bev`` with release 1.0's outline of 2467.20 x 1905.12 um and its
+1,404 pins at the same positions (``make sp-check-lef`` holds the abstract's
+outline and pins equal to release 1.1's), so it is placed as before. What the
+chip changes to take the base:
+
+* **Views.** The chip takes ``views/1.4`` in place of ``views/1.1``: the
+  abstract LEF, the Liberty models at the slow and fast corners and the SDC
+  of both modes, with the names of release 1.0. The GDS, the netlist and the
+  SPEF are built by ``make sp-views`` in ``build/hepatica_bev_spares/views``,
+  and sign-off holds each committed view equal to the rebuilt one. The
+  abstract's antenna figures differ from release 1.1's, since the block was
+  routed again. The models and constraints belong to the base's database
+  only, and the views of one release must not be mixed with those of
+  another. The routed netlist holds the spare cells and their tie nets. The
+  decoupling and fill cells have no signal pins and are in the GDS only.
+  ``views/1.4`` also holds the spare table ``hepatica_bev_spares.tsv``, from
+  which a later fix works (section 13.2).
+* **Clocks, function and throughput.** Unchanged from release 1.1: core_clk
+  at 7.84 ns, hclk at 10 ns, scan shift at 25 MHz and the port budgets of
+  section 2. The RTL is release 1.1's, so the registers, the throughput and
+  the latency are those of release 1.1.
+* **Scan.** The routed netlist has new chains on the same 17 scan ports:
+  16 core_clk chains of 916 or 917 flops and the hclk chain of 98, 14,766
+  flops in all. The 296 spare flops are on no chain, with their clock, data,
+  scan-enable and scan inputs tied low and their reset tied high. A full load
+  takes 917 shift cycles, as before.
+* **Decoupling.** The block carries 42,365 decoupling cells (488,651 um2) on
+  VDD, about 1.4 nF by an estimate from their devices' gate area, inserted
+  before detailed routing. The chip's supply analysis can count them.
+* **Power and IR.** The base's power and static drop are not yet recorded.
+  They come from its whole sign-off run. The grid and the supply pins are
+  release 1.0's, so the chip's straps land on the same TopMetal2 straps.
+* **Metal fill.** Like the other releases the block carries no metal or
+  active fill, so the chip's fill step must fill over it. The base's layer
+  densities have not been measured yet.
+
+The timing of the base's first layout is given below (sign-off timing of run
+sp-probe-1, fill exposure of run sp-route-1 by ``make sp-fill-exposure``).
+
+====================================  ==========
+Figure                                Base
+====================================  ==========
+Setup, functional mode, slow corner   +0.332 ns
+Setup, scan shift, slow corner        +3.057 ns
+Hold, fast corner                     +0.092 ns
+Clock skew at the registers, slow     0.213 ns
+Setup with 10% more wire C, slow      +0.159 ns
+Setup with 15% more wire C, slow      +0.090 ns
+====================================  ==========
+
+The worst functional path runs from the weights FIFO's dual-port SRAM into
+the copies of the head register, not from the evidence row update as in
+release 1.0. The chip balances its clock tree to the base's own insertion
+delays, which ``make sp-figures`` writes with the port slacks, not to those
+of release 1.1.
+
+13.2 Metal-only fixes
+---------------------
+
+A later release can fix the function on the base's routed database in the
+metal and via layers alone. Every cell, its place and the fill stay as they
+are, and the spares give the fix its gates and flops. Each cluster holds two
+scan flops with reset, a 2-input multiplexer, two each of NAND2, NOR2 and
+inverter, one each of AND2, OR2, XOR2, AOI21, OAI21 and a 4x buffer, and its
+tie cells. A fix proceeds as follows.
+
+#. Look up in the spare table ``views/1.4/hepatica_bev_spares.tsv`` the
+   whole cluster nearest to the logic that changes, and use its cells by name
+   (``spare_cNNN_KIND``, for example ``spare_c074_nand2_1``). A fix that
+   needs more cells takes the next cluster.
+#. Disconnect each input pin that the fix uses from its tie net
+   (``spare_cNNN_tie_lo_K`` or ``spare_cNNN_tie_hi``) and connect it to the
+   logic. The outputs of every spare are free, the flops' Q and Q_N
+   included.
+#. Leave the tie cells as they are. A tie cell that loses all its loads
+   stays, since removing it would change the base layers.
+#. Connect a spare flop to the clock, clock gate, reset and scan chain of
+   the registers that it works with, each to the nearest net of that kind
+   with a free load in the table. A flop of the AHB side takes an hclk leaf
+   and the hclk chain, and a synchronizer stage in the core domain a
+   free-running core_clk leaf. A register such as the error level of
+   change 1.1 takes the core reset tree behind ``u_core_reset_sync``, not a
+   reset of the crossings beside it.
+#. Stitch a flop that joins a chain into it by place, between the two chain
+   flops nearest to it, and keep the chain lengths balanced. A flop added to
+   a core_clk chain of 916 keeps a full load at 917 shift cycles.
+#. Keep every net at 8 loads or fewer. The table gives the sinks of each
+   net, and a net of 7 sinks takes one more load only, so a second flop near
+   the same leaf takes another net with a free load.
+#. Route only the changed nets, in metal and vias.
+#. Sign the fix off with its own configuration, whose ``[frozen]`` table
+   keeps ``base_layers`` (a metal-only change) against the base's final DEF.

@@ -1253,3 +1253,425 @@ South  ``core_clk``, ``core_rst_n``, scan ports, east of the     38    760      
 
 The grid, the clock tree from the south pin, the 17 scan chains on the same
 scan ports and the repair follow release 1.0's plan on the new outline.
+
+23 Release 1.4: the spare-cell base
+===================================
+
+23.1 Base
+---------
+
+Release 1.4 is the function of release 1.1 implemented again from synthesis
+at 127.5 MHz (core_clk 7.84 ns), with spare cells in the standard-cell rows,
+so that later functional fixes can be made on its routed database in the
+metal and via layers alone. It keeps release 1.0's outline of 2467.20 x
+1905.12 um with the core from (10.08, 11.34) to (2457.12, 1893.78) um, the
+1,404 pins at their positions and the 11 macros at their places, and its
+views name the macro ``hepatica_bev``. A chip therefore takes it in place of
+release 1.1 without a change to its floorplan. The RTL is release 1.0's with
+the patches of ``eco/``, and no RTL patch is needed, so the model, the cases
+and the testbench are those of release 1.1.
+
+Releases 1.0 to 1.3 stay buildable and signed off beside the base, and the
+files that build them stay as at their release commits. The base's settings,
+its copies of the layout scripts that it changes and its own checks stand in
+``spares/``, and make lays them over a copy of release 1.1's sources in the
+base's own build folder. The sign-off configuration is
+``hepatica_bev_spares``.
+
+The base differs from release 1.1 as follows.
+
+=========================  ===========================  ================================
+Item                       Release 1.1                  Release 1.4
+=========================  ===========================  ================================
+Configuration, macro       ``hepatica_bev_eco1``,       ``hepatica_bev_spares``,
+                           ``hepatica_bev``             ``hepatica_bev``
+Layout                     ECO on release 1.0's         new from synthesis, with
+                           routed database              release 1.0's settings
+RTL, model, testbench      release 1.0's with the       unchanged
+                           patches of ``eco/``
+Clocks, modes, budgets     as sections 11 and 20        unchanged
+Outline, pins, macros      2467.20 x 1905.12 um,        the same, held to release 1.1's
+                           1,404 pins, 11 macros        abstract
+Spare cells                none                         148 clusters of 21 cells,
+                                                        45,113 um2
+Sinks of a leaf or buffer  up to 8                      up to 7 on every clock leaf,
+                                                        reset and scan-enable net
+Decoupling cells           none                         42,365 cells, 488,651 um2
+Core reset synchronizer    placed with the logic        placed by query between its pin
+                                                        and its registers
+Scan                       17 chains of 916 or 917      the same, with 296 spare flops
+                           flops and 98                 on no chain
+=========================  ===========================  ================================
+
+Synthesis of the base's own source with release 1.0's settings gave 96,303
+cells, 2,868,126 um2 by synthesis's own count (run sp-synth-1). At the
+floorplan the cells take 1,647,000 um2 with the scan flops counted at their
+scan twin's area, and with the 1,389,005 um2 of macros they fill 65.91% of
+the fixed core of 4,606,406 um2, against release 1.0's 65.95%. The plan
+expected a figure slightly above release 1.0's, since the base carries the
+registers and decode of change 1.1. Synthesis of the patched RTL found a
+slightly smaller netlist, and the base starts 0.04 points below release 1.0.
+
+23.2 Spare clusters
+-------------------
+
+A cluster holds the cells that the fixes expected after tape-out need: a
+changed condition of a few gates, an inverted polarity, and a new register
+bit with its read path. The flops are scan flops with reset of the design's
+own type, so a new bit can join a clock leaf, a reset tree and a chain like
+any other register. Each cluster holds the cells below.
+
+============================  ===================  =====  ===================================
+Kinds                         Cell                 Count  Use
+============================  ===================  =====  ===================================
+``sdff_0``, ``sdff_1``        ``sg13g2_sdfrbp_1``  2      new register bits
+``mux2``                      ``sg13g2_mux2_1``    1      a read path or a select
+``nand2_0``, ``nand2_1``      ``sg13g2_nand2_1``   2      changed conditions
+``nor2_0``, ``nor2_1``        ``sg13g2_nor2_1``    2      changed conditions
+``inv_0``, ``inv_1``          ``sg13g2_inv_1``     2      inverted polarities
+``and2``                      ``sg13g2_and2_1``    1      changed conditions
+``or2``                       ``sg13g2_or2_1``     1      changed conditions
+``xor2``                      ``sg13g2_xor2_1``    1      a compare or a switched polarity
+``aoi21``                     ``sg13g2_a21oi_1``   1      changed conditions
+``oai21``                     ``sg13g2_o21ai_1``   1      changed conditions
+``buf4``                      ``sg13g2_buf_4``     1      a long wire or a new fanout
+``tielo_0`` to ``tielo_4``    ``sg13g2_tielo``     5      the inputs tied low
+``tiehi``                     ``sg13g2_tiehi``     1      the inputs tied high
+============================  ===================  =====  ===================================
+
+The 21 cells take 80.64 um of row, 304.8 um2 by the kit's LEF, against the
+plan's estimate of about 312 um2.
+
+Every spare input is tied and no spare output is connected, so a spare
+carries no clock load and does not switch. The 34 inputs tied low are D,
+SCD, SCE and CLK of both flops and every gate input. The two flops' RESET_B
+pins are tied high. One tie-low cell would drive 34 inputs against the kit's
+fanout limit of 8, so the five tie-low cells take 7, 7, 7, 7 and 6 inputs
+and the tie-high cell takes 2.
+
+A cluster is a block of three rows, 11.34 um high and at most 27 um wide
+(``SPARE_WIDTH``). Its cells go into the three rows by first fit, largest
+first. The two flops (18.24 um each) open two rows, and the other cells fill
+each of the three rows to 26.88 um. After legalization every cell stands
+within 27 um of its cluster's centre along x and y.
+
+The cells are named ``spare_cNNN_KIND``, where KIND is one of the kinds in
+the table and NNN numbers the clusters from 000 to 147, south to north and
+then west to east. The tie nets are ``spare_cNNN_tie_lo_K``, with K from 0 to
+4, and ``spare_cNNN_tie_hi``. A fix finds the spares by this prefix. The
+cells and tie nets are marked do-not-touch, so the flow's repairs leave
+them.
+
+The 148 clusters hold 3,108 cells in 45,113 um2. That is 2.52% of the
+design's 1,787,182 um2 of cells at placement and 2.37% of its 1,900,074 um2
+once routed, against about 2.4% in the plan. The placed cells and macros
+fill 69.93% of the core with the spares and 68.95% without them.
+
+23.3 Grid
+---------
+
+The clusters stand on a grid of ``SPARE_PITCH`` = 150 um over the core,
+starting half a pitch in from its lower-left corner, 16 points across and 13
+up. At each point the nearest place within a quarter pitch (37.5 um) along x
+and y is taken where the three rows of a cluster are free. The rows under the
+macros and their halos were cut at the floorplan, so the query reads the
+rows and follows the floorplan without a list of macros. A point that lies
+over a macro finds no place.
+
+Where the grid points around a cell all hold clusters, the cell lies within
+75 um of one of them along x and y, and that point's cluster within 37.5 um
+of the point, so no cell is farther than 112.5 um from a cluster. Channels
+and gaps between macros, where points fell on the macros, can be farther.
+Every row is therefore walked in steps of 10 um, and a row point farther
+than ``SPARE_COVER`` = 120 um along x or y from every cluster's centre gets
+a new cluster at the nearest place that fits. The spare check's limit is
+150 um, and the cover of 120 um leaves 30 um for legalization and for the
+cluster's own extent (half its width is 13.44 um).
+
+The clusters of a first trial with a cover of 90 um and those with the
+base's cover of 120 um are counted below (run sp-place-1).
+
+==============================  ======================  ======================
+Item                            Cover 90 um             Cover 120 um
+==============================  ======================  ======================
+Grid points                     208                     208
+Clusters on the grid            141                     141
+Clusters added by the walk      46                      7
+Clusters                        187                     148
+Spare area                      57,001 um2, about 3%    45,113 um2, 2.37%
+                                of the cell area        of the cell area
+==============================  ======================  ======================
+
+At 90 um the walk set most of its clusters in a row along the band under the
+remap macros, at about 90 um spacing. At 120 um its clusters all stand in
+the 60 um channel between evidence macros 1 and 2, at y of about 1070 um
+from x = 1713 to 2439 um. The grid reaches the other channels of the east
+column and the gap above it within a quarter pitch.
+
+The clusters are inserted after the first global placement and the scan
+stitching. They are fixed while the timing-driven placement spreads the
+logic around them, and are then legalized with it.
+
+The spare check (``make sp-check-spares``) holds the placed block, before the
+clock tree, and the routed block to the rules below. The figures are those
+of the routed block of run sp-route-1.
+
+===========  ================================================  ===================================
+Item         Rule                                              Routed block
+===========  ================================================  ===================================
+Clusters     every cluster whole, its 21 cells present, of     148 whole of 148
+             the right masters and placed
+Distance     every design cell within 150 um along x and y     largest 122.7 um
+             of a whole cluster's centre
+Tie-off      every spare input on a tie cell of its own        5,032 inputs low and 296 high by
+             cluster and level, at most 8 inputs a tie cell,   888 tie cells, at most 7 inputs
+             every spare output open                           each
+Isolation    no net joins a spare pin and a design pin         none
+Free loads   every clock leaf (routed block only), reset net   2,807 clock leaves, 2,903 reset
+             and scan-enable net at 7 sinks or fewer           and 3,246 scan-enable nets, all
+===========  ================================================  ===================================
+
+The largest distance from a design cell to a whole cluster's centre, along
+x and y, is given below for each unit.
+
+=====================  ============  ====================================
+Unit                   Largest, um   Farthest cell
+=====================  ============  ====================================
+``top``                122.7         a repair buffer
+``u_evidence``         122.7         a tie cell of evidence macro 3
+``u_remap``            95.2
+``u_ahb``              85.5
+``u_addr_gen``         85.3
+``u_lane_filter``      78.5
+``u_control``          77.4
+``u_weights``          76.2
+``lane[0..3]``         75.2 to 76.3
+``u_gain``             75.3
+``u_ego``              74.8
+``u_reduce``           74.7
+=====================  ============  ====================================
+
+Release 1.0's routed block fails the check. It has no clusters, and 691 of
+its 2,677 clock leaves, 1,060 of its 2,540 reset nets and 1,002 of its 2,547
+scan-enable nets have 8 sinks. ``make sp-test-check-spares`` runs the check
+on the routed DEF, which must pass, and on four damaged copies, each of
+which must fail:
+
+* cluster 001 removed, which strands 162 cells
+* one cell of cluster 074 removed, which leaves that cluster incomplete
+* a clock leaf given an 8th sink
+* a spare flop's clock moved from its tie net onto a clock leaf
+
+23.4 Free loads
+---------------
+
+A fix that uses a spare flop must join it to the clock leaf, clock gate,
+reset and scan chain of the registers that it works with, and every net that
+it joins must stay within the kit's fanout limit of 8. The base's flow setup
+therefore sets a fanout limit of 7 on the design for every repair, and the
+clock tree builds leaves of at most 7 sinks (``CTS_CLUSTER_SIZE``, 8 in
+release 1.0). Every clock leaf, reset buffer and scan-enable buffer keeps one
+free load.
+
+The spare table ``views/1.4/hepatica_bev_spares.tsv`` is written by
+``make sp-spare-table`` from the routed DEF and committed with the views. It
+lists every spare with its master, the lower-left corner of its place and its
+orientation. For each cluster it gives the nearest net of each kind with a
+free load, with the net's sinks and its Manhattan distance from the cluster's
+centre to the nearest pin of the net. A net's kind is found by tracing it
+back through buffers, inverters and the data inputs of multiplexers, and the
+output of a clock gate makes a gated leaf. The kinds are listed below with
+the largest and the mean distance from a cluster to its nearest net of the
+kind, over the 148 clusters.
+
+=============================================  =====  ============  =========
+Kind                                           Nets   Largest, um   Mean, um
+=============================================  =====  ============  =========
+core_clk leaf, free-running                    1,681  260.5         42.4
+core_clk leaf, gated                           1,112  526.9         89.2
+hclk leaf                                      14     3,334.2       1,645.1
+core reset tree behind ``u_core_reset_sync``   721    982.6         190.7
+``hresetn``                                    18     3,330.1       1,641.2
+``core_rst_n``                                 2      2,500.7       1,132.5
+scan enable                                    3,246  136.5         15.4
+=============================================  =====  ============  =========
+
+The hclk registers sit in the AHB corner, so a fix on hclk takes a cluster
+near that corner. The synchronizers ``u_fabric_reset_sync`` and
+``u_core_reset_fabric_sync`` drive no reset pin, because their outputs clear
+logic synchronously, so they have no tree. The other 2,162 reset nets of the
+spare check are tie nets on the reset pins of registers without a reset, and
+the table leaves them out.
+
+23.5 Decoupling
+---------------
+
+Decoupling cells are inserted after global routing, its repairs and the
+antenna diodes, and before detailed routing. ``sg13g2_decap_8`` has Metal1
+across most of its height, so a decap placed after routing would short or
+break spacing against Metal1 wires that the router ran over empty sites. The
+fill step after routing therefore keeps to the plain fill cells
+``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1``.
+
+The power grid is first analyzed on VDD at the slow corner, so that the
+insertion favours the places where the grid drops most. Decaps
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` are then inserted up to a target
+capacitance, that of ``sg13g2_decap_8`` cells on ``DECAP_SHARE`` = 0.5 of the
+free row area, and the supplies are connected again. Half of the free area
+is left for the repairs on routed wires, which place buffers.
+
+The capacitance of each cell is an estimate from its devices, at about
+13 fF/um2 for the kit's low-voltage gate oxide.
+
+==================  =====================================  =========  ===========  =============
+Cell                Gate                                   Gate area  Capacitance  Per cell area
+==================  =====================================  =========  ===========  =============
+``sg13g2_decap_8``  nmos 0.84 x 1 um and pmos 2.0 x 1 um   2.84 um2   37 fF        2.9 fF/um2
+``sg13g2_decap_4``  half the gate of ``sg13g2_decap_8``    1.42 um2   18 fF        2.5 fF/um2
+==================  =====================================  =========  ===========  =============
+
+The insertion placed 42,365 decaps in 488,651 um2, 51.0% of the free row area
+of about 958,000 um2 (run sp-route-1). The target was about 1.4 nF
+(0.5 x 958,000 um2 / 12.70 um2 x 37 fF), an estimate like the capacitance of
+each cell. The share comes out slightly above one half because the target is
+a capacitance and ``sg13g2_decap_4`` gives less of it per area. The router
+then left 0 violations. DRC and LVS of the base's GDS are part of its whole
+sign-off run, which has not been made yet.
+
+23.6 Reset synchronizers
+------------------------
+
+In release 1.3 the raw core reset reached the test-mode bypass of the reset
+synchronizer through 25 buffers, which forced a tighter reset-tree aim and
+doubled the clock skew. The base places its core reset synchronizer by query
+so that the raw path of scan shift stays short.
+
+For each synchronizer, ``flow/reset_place.tcl`` finds the second stage, the
+gates between it and the first net that reaches reset pins (the bypass, one
+mux2, ``_100483_``), the registers behind that net and the reset port behind
+the synchronizer's own reset. For ``u_core_reset_sync`` these are 3,614
+registers centred at (1342.3, 760.8) um and ``core_rst_n`` at
+(2350.1, 0.4) um. Both stages and the bypass are fixed at
+``RESET_SYNC_SHARE`` = 0.5 of the way from the pin to the registers' centre,
+at (1846.2, 379.9) um, for the placement, and legalized with it. The other
+two synchronizers drive no reset tree (section 23.4) and are left to the
+placer.
+
+``make sp-reset-path`` times the raw core reset of scan shift on the routed
+block at the slow corner, with the wire capacitance scaled by 1.12. The same
+script run on release 1.0's routed block gives the figures beside it.
+
+=================================  ===================================  ===================================
+Figure                             Release 1.0                          Base
+=================================  ===================================  ===================================
+Pin to bypass output               3.615 ns through 21 cells            1.097 ns through 5 cells
+Worst recovery slack               +0.289 ns                            +3.028 ns
+Its endpoint                       ``u_addr_gen.wf_wr_data[72]``        ``u_addr_gen.fe_req_data[169]``
+Arrival at the endpoint            7.284 ns                             4.551 ns
+=================================  ===================================  ===================================
+
+The reset trees behind the synchronizer flops keep release 1.0's aim of
+4.6 ns (``RESET_TREE_AIM``). The raw path leaves them about
+7.84 - 0.3 of recovery - 0.24 of uncertainty - 1.097 = 6.2 ns. The 2.7 ns
+that release 1.0's settings file and section 21.2 take for release 1.0's raw
+path was an earlier estimate, and the measured figure is 3.615 ns.
+
+23.7 Settings
+-------------
+
+The settings of the base are release 1.0's with the changes below, each
+marked "Base:" in ``spares/flow/config.mk``.
+
+=======================  =========  ====================  ================================================
+Setting                  1.0        Base                  Derivation
+=======================  =========  ====================  ================================================
+``FLOW_THREADS``         8          6                     the base's flow runs beside release 1.0's in
+                                                          the landing check, each at a fixed count
+``SPARE_PREFIX``         none       ``spare_c``           the prefix of the spare names (section 23.2)
+``SPARE_PITCH``          none       150 um                the spare check's limit, with no cell farther
+                                                          than 75 + 37.5 = 112.5 um from a grid
+                                                          cluster inside the grid
+``SPARE_COVER``          none       120 um                150 um less 30 um for legalization and the
+                                                          cluster's extent. A cover of 90 um gave 187
+                                                          clusters (run sp-place-1)
+``SPARE_WIDTH``          none       27 um                 the cluster's 80.64 um of cells in three rows
+                                                          of 26.88 um by first fit
+``RESET_SYNC_SHARE``     none       0.5                   halfway from the reset pin to the registers'
+                                                          centre gives a raw path of 1.097 ns
+                                                          (section 23.6)
+``CTS_CLUSTER_SIZE``     8          7                     one free load on every leaf under the kit's
+                                                          fanout limit of 8
+``FILL_SETUP_MARGIN``    none (0)   0.10 ns               setup with 15% more wire capacitance is a
+                                                          target at zero or better, so the routed ECO
+                                                          stage's repair keeps 0.10 ns in hand, as the
+                                                          grade's (section 21.2)
+``DECAP_CELLS``          none       ``sg13g2_decap_8``,   the kit's decoupling cells
+                                    ``sg13g2_decap_4``
+``DECAP_CAP_FF``         none       37, 18 fF             gate area at about 13 fF/um2 (section 23.5)
+``DECAP_SHARE``          none       0.5                   half the free row area stays for the repairs
+                                                          on routed wires
+=======================  =========  ====================  ================================================
+
+The base's flow setup also sets the fanout limit of 7 for every repair
+(section 23.4). ``RESET_TREE_AIM`` stays at 4.6 ns (section 23.6). The grade
+needed no placement region for the evidence queue (section 21.3), so none is
+carried over. The other settings, margins and checks are release 1.0's.
+
+23.8 Figures against release 1.0
+--------------------------------
+
+The figures of the base's first layout (run sp-route-1, with the sign-off
+timing of run sp-probe-1) are listed below against those of release 1.0
+(run release-1).
+
+=================================  ==============================  ===================================
+Figure                             Release 1.0                     Base
+=================================  ==============================  ===================================
+Setup, functional, slow            +0.703 ns                       +0.332 ns
+Setup, worst of both modes         +0.323 ns (raw core reset in    +0.332 ns (functional), scan
+                                   scan shift)                     shift +3.057 ns
+Hold, fast                         +0.056 ns                       +0.092 ns
+Clock skew at registers, slow      0.368 ns                        0.213 ns (sign-off), 0.217 ns
+                                                                   (flow)
+Setup with 15% more wire C, slow   +0.008 ns                       +0.090 ns (+0.159 ns at 10%)
+Stage spread                       0.885 ns                        0.891 ns
+Span fanout                        25                              25
+Scan                               17 chains, 916 or 917 flops     the same, 14,766 flops, and 296
+                                   and 98                          spare flops apart, on no chain
+Router violations                  0                               0
+=================================  ==============================  ===================================
+
+The stage spread stays within 1.96 ns and the span fanout within 32 sinks.
+Setup with 15% more wire capacitance, a target of the base at zero or
+better, is met. Scan shift gained 2.7 ns because the raw core reset reaches
+the bypass in 1.097 ns (section 23.6).
+
+The functional setup slack fell by 0.371 ns. Release 1.0's worst path, the
+evidence row update into the queue, is no longer the worst. The base's worst
+path is the read of the weights FIFO into copy 5 of ``u_weights.head[72]``,
+with the stages below.
+
+=====================================  =========  ===================================
+Stage                                  Delay, ns  Load
+=====================================  =========  ===================================
+Dual-port SRAM, clock to read data     5.554
+buf_2                                  0.404      138 fF
+a22oi                                  0.287
+Inverter to the five copies            0.496      83 fF, 0.53 ns slew
+Setup time of the copy                 0.48       raised by the slew
+=====================================  =========  ===================================
+
+The clock reaches the copies 1.84 ns after the port and the SRAM 1.94 ns
+after it, so the capture edge also comes early, and 0.07 ns of clock
+pessimism is removed. With the fanout limit of 7 and the clusters in the
+rows the copies sit farther apart than in release 1.0, and one inverter
+drives all five with a slow edge.
+
+The equivalence proof of the base's routed netlist against release 1.1's RTL
+passed with the spares in. Timing repair rebuilt an a22oi in front of ten
+head copies as an a21oi fed by an and2, so the merge of register copies
+before the proof now also compares their cones by function. The scan shift
+simulation through every chain and the four-state reset simulation pass on
+the routed netlist of run sp-route-1. Power, IR drop and the figures of the
+whole sign-off are not yet recorded. They come from the base's whole
+sign-off run.
