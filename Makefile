@@ -283,7 +283,7 @@ test-check-route: $(BUILD)/final.odb
 # The spare check of the placed and the routed block, its test on damaged
 # copies, and the spare table of the views. The scripts are the spare-cell
 # base's own, in its source copy.
-.PHONY: check-spares test-check-spares spare-table
+.PHONY: check-spares test-check-spares spare-table test-scan-spares
 
 check-spares: $(BUILD)/3_3_detailed.odb $(BUILD)/final.odb
 	python3 flow/check_spares.py $(PLACED_DEF) --before-clock-tree --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -456,7 +456,7 @@ signoff:
 	  $(MAKE) -k l2-figures l2-fill-exposure l2-correlation || status=1; \
 	  $(MAKE) -k sp-check-floorplan sp-test-check sp-check-spares sp-test-check-spares || status=1; \
 	  $(MAKE) -k sp-check-route sp-stages-routed sp-fanout || status=1; \
-	  $(MAKE) -k NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-xprop-sim sp-equiv || status=1; \
+	  $(MAKE) -k NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-test-scan-spares sp-xprop-sim sp-equiv || status=1; \
 	  $(MAKE) -k sp-figures sp-fill-exposure sp-correlation || status=1; \
 	  exit $$status
 
@@ -497,6 +497,22 @@ test-scan-sim: $(CHECK_NETLIST) tests/netlist/unchain_copy.py
 	  if [ $$status -ne 0 ] && grep -qF "in no chain, such as $$copy" $(SCAN_BAD_DIR)/run.log; then \
 	    echo "scan test: pass (the netlist without $$copy on a chain fails)"; \
 	  else echo "scan test: FAIL (the damaged netlist was not caught)"; exit 1; fi
+
+# The scan check of a netlist in which one spare flop has been put on a
+# chain must fail, and name that spare.
+SCAN_SPARE_DIR = $(BUILD)/scan_spare_bad
+
+test-scan-spares: $(CHECK_NETLIST) tests/chain_spare.py tests/netlist/scan_chains.py
+	rm -rf $(SCAN_SPARE_DIR)
+	mkdir -p $(SCAN_SPARE_DIR)
+	python3 tests/chain_spare.py $(CHECK_NETLIST) $(SCAN_SPARE_DIR)/netlist.v --spare-prefix $(SPARE_PREFIX) \
+	  | tee $(SCAN_SPARE_DIR)/damage.txt
+	@spare=$$(sed -n 's/ put on a chain.*//p' $(SCAN_SPARE_DIR)/damage.txt); \
+	  python3 tests/netlist/scan_chains.py $(SCAN_SPARE_DIR)/netlist.v --liberty $(SLOW_LIB_FILES) \
+	    --stitch-log $(SCAN_STITCH_LOG) > $(SCAN_SPARE_DIR)/run.log 2>&1; status=$$?; grep "^ERROR" $(SCAN_SPARE_DIR)/run.log; \
+	  if [ $$status -ne 0 ] && grep -qF "spare flops are on a chain, such as $$spare" $(SCAN_SPARE_DIR)/run.log; then \
+	    echo "scan spare test: pass (the netlist with $$spare on a chain fails)"; \
+	  else echo "scan spare test: FAIL (the spare on a chain was not caught)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Test cases
@@ -1102,7 +1118,7 @@ ci-base:
 	$(MAKE) $(foreach release,$(COMMAND_RELEASES),check-commands-$(release) test-check-commands-$(release))
 	$(MAKE) sp-check-floorplan sp-test-check sp-check-spares sp-test-check-spares
 	$(MAKE) sp-check-route sp-stages-routed sp-fanout
-	$(MAKE) NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-xprop-sim sp-equiv
+	$(MAKE) NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-test-scan-spares sp-xprop-sim sp-equiv
 	$(MAKE) sp-early
 	$(MAKE) sp-views sp-check-lef
 	signoff run signoff/$(SP_NAME).toml --only lock,design,bench,rebuilt \
