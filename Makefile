@@ -1060,13 +1060,13 @@ runs/$(SP_NAME)_routed.png: $(SP_BUILD)/final.def flow/picture.tcl
 # releases 1.0 to 1.3 with their release commits and of the commands of the
 # builds of releases 1.2 and 1.3 with those at theirs, the base's floorplan,
 # spare, route, stage and fanout checks, its netlist simulations and proof,
-# its early sign-off, its views with the outline and pin check against
-# release 1.1's, and the sign-off command's lock, design, bench and rebuilt
-# checks on its configuration. Releases 1.2 and 1.3 are held by the
-# comparisons. Left to make signoff: the ECO's and the base's coverage,
-# mutants and sign-off equivalence checks, the sign-off checks of the base's
-# layout, the whole builds of releases 1.2 and 1.3, and the whole sign-off
-# of all five.
+# its early sign-off, its views and spare table with the outline and pin
+# check against release 1.1's, and the sign-off command's lock, design,
+# bench and rebuilt checks on its configuration. Releases 1.2 and 1.3 are
+# held by the comparisons. Left to make signoff: the ECO's and the base's
+# coverage, mutants and sign-off equivalence checks, the sign-off checks of
+# the base's layout, the whole builds of releases 1.2 and 1.3, and the whole
+# sign-off of all five.
 CI_JOBS    ?= 8
 CI_SP_JOBS ?= 4
 
@@ -1120,6 +1120,6 @@ ci-base:
 	$(MAKE) sp-check-route sp-stages-routed sp-fanout
 	$(MAKE) NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-test-scan-spares sp-xprop-sim sp-equiv
 	$(MAKE) sp-early
-	$(MAKE) sp-views sp-check-lef
+	$(MAKE) sp-views sp-spare-table sp-check-lef
 	signoff run signoff/$(SP_NAME).toml --only lock,design,bench,rebuilt \
 	  -j $(CI_SP_JOBS) --out build/signoff/$(SP_NAME).function
