@@ -643,6 +643,51 @@ eco-netlist-checks: $(ECO_BUILD)/final.v eco-synth
 	  scan-sim xprop-sim equiv
 
 # ------------------------------------------------------------------------------
+# Surviving mutants
+# ------------------------------------------------------------------------------
+
+# Each mutant of MUTANT_LIST is a patch of release 1.1's RTL, kept with the
+# spare-cell base, whose RTL that is. The patch is applied to a copy of the
+# ECO's RTL, the copy is synthesized, and the equivalence proof compares its
+# netlist with the unmutated RTL. A mutant passes when the proof reaches the
+# listed verdict: equal, or differs at the listed port or macro pin. A proof
+# without an answer fails, whatever the list says, so the target fails while
+# mutants 3 and 19 stay undecided (spares/tests/mutants/README.rst).
+MUTANT_BUILD   = build/mutants
+MUTANT_DIR     = spares/tests/mutants
+MUTANT_LIST    = $(MUTANT_DIR)/mutants.txt
+MUTANTS        = $(shell awk '$$1 ~ /^m[0-9]+$$/ { print $$1 }' $(MUTANT_LIST))
+MUTANT_THREADS ?= 4
+
+.PHONY: mutant-equiv $(addprefix mutant-equiv-,$(MUTANTS))
+
+mutant-equiv: $(addprefix mutant-equiv-,$(MUTANTS))
+
+$(addprefix mutant-equiv-,$(MUTANTS)): mutant-equiv-%: eco-source
+	rm -rf $(MUTANT_BUILD)/$*
+	mkdir -p $(MUTANT_BUILD)/$*
+	cp -r $(ECO_SOURCE)/rtl $(MUTANT_BUILD)/$*/rtl
+	patch -p1 --no-backup-if-mismatch --forward -d $(MUTANT_BUILD)/$* < $(MUTANT_DIR)/$*.patch
+	$(MAKE) synth BUILD_DIR=$(MUTANT_BUILD)/$* FLOW_THREADS=$(MUTANT_THREADS) \
+	  RTL_FILES="$$(ls $(MUTANT_BUILD)/$*/rtl/*.sv | sort | tr '\n' ' ')"
+	@verdict=$$(awk '$$1 == "$*" { print $$3 }' $(MUTANT_LIST)); \
+	  point=$$(awk '$$1 == "$*" { print $$4 }' $(MUTANT_LIST)); \
+	  log=$(MUTANT_BUILD)/$*/equiv.log; \
+	  $(MAKE) -o $(MUTANT_BUILD)/$*/synth.v equiv NETLIST_BUILD=$(MUTANT_BUILD)/$* \
+	    SYNTH_STAGES=$(MUTANT_BUILD)/$*/synth_stages CHECK_NETLIST=$(MUTANT_BUILD)/$*/synth.v \
+	    EQUIV_THREADS=$(MUTANT_THREADS) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
+	    > $$log 2>&1; status=$$?; \
+	  grep -h " exit [0-9]* after " $$log; \
+	  if [ "$$verdict" = equal ] && [ $$status -eq 0 ]; then \
+	    echo "mutant $*: equal, as listed"; \
+	  elif [ "$$verdict" = differs ] && [ $$status -ne 0 ] && grep -q " exit 1 after " $$log && \
+	       grep -qFw -- "$$point" $$log; then \
+	    echo "mutant $*: differs at $$point, as listed"; \
+	  else \
+	    echo "mutant $*: FAIL, listed as $$verdict $$point, see $$log"; exit 1; \
+	  fi
+
+# ------------------------------------------------------------------------------
 # Files of the earlier releases
 # ------------------------------------------------------------------------------
 

@@ -69,10 +69,8 @@ Timing repair had rebuilt the a22oi in front of these copies as an a21oi
 fed by an and2 (``remap33879``), the same function of the same three nets,
 so the structural comparison found no twin gate. The merge now also
 compares such cones by their function over their common leaves (commit
-8298d16); it merges all 327 copies, and the proof passed::
-
-   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 11
-   eqcheck exit 0 after 27 s
+8298d16); it merges all 327 copies, and the proof passed in 27 s, with the
+11 macros compared at their pins.
 
 4. Sign-off timing
 ==================
