@@ -63,3 +63,19 @@ hepatica_bev_l2,setup_slack_ns,1.08381
 hepatica_bev_l2,synth_cells,68362
 hepatica_bev_l2,timed_endpoints,52857
 hepatica_bev_l2,wire_length_um,4.57833e+06
+hepatica_bev_spares,bench_latency_cycles,9
+hepatica_bev_spares,bench_mcells_per_s,127.556
+hepatica_bev_spares,cell_area_um2,1.94519e+06
+hepatica_bev_spares,core_area_um2,4.07917e+06
+hepatica_bev_spares,die_area_um2,4.70031e+06
+hepatica_bev_spares,excepted_endpoints,8856
+hepatica_bev_spares,exceptions,18
+hepatica_bev_spares,hold_slack_ns,0.091635
+hepatica_bev_spares,max_delays_ns,7.84
+hepatica_bev_spares,multicycles,3
+hepatica_bev_spares,period_ns,7.84
+hepatica_bev_spares,power_mw,96.7156
+hepatica_bev_spares,setup_slack_ns,0.332373
+hepatica_bev_spares,synth_cells,96292
+hepatica_bev_spares,timed_endpoints,68287
+hepatica_bev_spares,wire_length_um,5.89502e+06
