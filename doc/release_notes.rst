@@ -361,3 +361,109 @@ added.
   checks, but leaves its coverage, mutants, gate-level simulation and the
   sign-off checks of its layout to ``make signoff``, and holds release 1.2
   by the file comparisons alone.
+
+8 Release 1.4
+=============
+
+Release 1.4 of ``hepatica_bev`` is the spare-cell base: the function of
+release 1.1 implemented again from synthesis at 127.5 MHz in the outline of
+release 1.0, with the same ports, pin positions and macro places, and with
+spare cells in the rows so that later functional fixes can be made on its
+routed database in the metal and via layers alone. Its layout is that of run
+sp-route-1 (``runs/sp-route-1.rst``), and its release commit is a1b734a. Run
+sp-signoff-1 signed it off with ``--record``: SIGNOFF PASS, 30 checks
+(``runs/sp-signoff-1.rst``). Run release-1.4, ``make signoff`` with the
+release bars on all five releases from a clean checkout of the release
+commit, is recorded in ``runs/release-1.4.rst``.
+
+8.1 Change at the ports
+-----------------------
+
+None. The macro is ``hepatica_bev``, its 1,404 pins and its outline equal
+those of release 1.1's abstract (``make sp-check-lef``), and its registers,
+modes, resets, clocks, port budgets, latency and throughput are those of
+release 1.1. A chip takes ``views/1.4`` in place of ``views/1.1`` without a
+change to its floorplan (Hepatica-BEV Integration Notes, section 13).
+
+8.2 Design
+----------
+
+The base carries 148 clusters of 21 spare cells (two scan flops with reset,
+a multiplexer, two each of NAND2, NOR2 and inverter, one each of AND2, OR2,
+XOR2, AOI21, OAI21 and a 4x buffer, five tie-low and one tie-high cells),
+45,113 um2 or 2.37% of the design's cell area, on a grid of 150 um over the
+rows and in the channels and gaps that need them. Every design cell lies
+within 122.7 um along x and y of a whole cluster. Every spare input is tied
+by its cluster's tie cells, no spare output is connected, and the spare
+flops are on no scan chain, clock tree or reset tree. Every clock leaf,
+reset and scan-enable net drives 7 sinks at most, so a spare flop can join
+any of them within the kit's fanout limit of 8. Decoupling cells fill half
+of the free row area (42,365 cells, 488,651 um2), inserted before detailed
+routing. The core reset synchronizer and its test-mode bypass stand halfway
+between the ``core_rst_n`` pin and the centre of the registers that they
+reset, so the raw reset of scan shift reaches the bypass in 1.097 ns,
+against 3.615 ns in release 1.0. The Hepatica-BEV Specification, section
+23, derives the cluster, the grid, the free loads and the decoupling.
+
+8.3 Views
+---------
+
+The views are committed in ``views/1.4`` and rebuilt by ``make sp-views``:
+the abstract, Liberty models at the slow and fast corners, the constraints
+of both modes, and the spare table (``hepatica_bev_spares.tsv``, written by
+``make sp-spare-table``), which lists every spare with its place and, for
+each cluster, the nearest net of each kind with a free load and its
+distance. GDS, netlist and SPEF are built by make. The routed netlist has
+the 17 scan chains of release 1.1 (916 or 917 core_clk flops and 98 hclk
+flops), and its 296 spare flops are on none.
+
+8.4 How it is built
+-------------------
+
+The files that build releases 1.0 to 1.3 stay as at their release commits,
+and ``make check-release-1.0`` to ``check-release-1.3`` compare them. The
+Makefile is in none of those sets, so ``make check-commands-1.2`` and
+``check-commands-1.3`` compare the commands of a dry run of the builds of
+releases 1.2 and 1.3 with those at their release commits. The base's own
+files stand in ``spares/`` (``spares/README.rst``): its settings file, its
+copies of the setup, placement, scan, global-route and routed ECO scripts,
+its spare, reset and decoupling scripts, its checks and their tests, and
+its patches of the design file and of the scan check. ``make sp-source``
+lays them over a copy of release 1.1's sources in
+``build/hepatica_bev_spares/source``, and ``make sp-TARGET`` runs any target
+there. The landing check builds the base beside release 1.0 in the place of
+the derivative, and ``make signoff`` builds and signs off all five releases.
+
+8.5 Closed and open
+-------------------
+
+The figures are given in the README, each against release 1.0's, and the
+losses are explained in the specification, section 23.8. The open points of
+releases 1.0 (section 4) and 1.1 (section 5.4) stay open for release 1.4.
+The following points are added.
+
+* The functional setup slack is +0.332 ns against release 1.0's +0.703 ns.
+  The worst path is the weights FIFO read into the copies of the head
+  register, whose data leave the dual-port SRAM 5.55 ns after its clock.
+* The static drop on VDD is 0.20% at one node on the west edge, twice
+  release 1.0's worst, with the same average drop.
+* The block carries no metal fill, and its layer densities were not
+  measured; release 1.0's layers but GatPoly were below the kit's minimum
+  densities (run density-2), and the base's rows hold more cells.
+* No metal-only fix has been made on the base yet, so the spare table and
+  the free loads have not been used by a real change.
+* The three mutants that survive the default draw on release 1.1's RTL were
+  run through the equivalence proof against the unmutated RTL (run
+  mutant-equiv-1). None was proved equal. Mutant 25 differs only at a read
+  enable of remap macro 0 during reset, which no port shows. Mutants 3 and
+  19 end without an answer; a bench trace shows mutant 3 moving the evidence
+  words two cycles earlier, which the interface leaves free, so no test can
+  catch it until the interface gives the words a timing rule. ``make
+  mutant-equiv`` fails while these two proofs are undecided.
+* The merge of register copies ahead of the project's equivalence proof now
+  also compares the cones in front of a copy and its original by their
+  function, over at most 12 leaves, since timing repair rebuilt a gate in
+  front of ten copies of the base.
+* The landing check leaves the base's coverage, mutants, gate-level runs and
+  the sign-off checks of its layout to ``make signoff``, and holds releases
+  1.2 and 1.3 by the file and command comparisons alone.

@@ -40,10 +40,23 @@ l2-route-2  derivative, whole run: slack, mutants  0.660     0.000  0.101  0    
 l2-route-3  derivative GDS, slack and electrical   0.922     0.000  0.072  0         0    2,695,533 (71.0%)
 rel-1.3     four releases, release bars, PASS      0.922     0.000  0.072  0         0    2,695,533 (71.0%)
 rel-1.3b    make signoff, release bars, all PASS   0.922     0.000  0.072  0         0    2,695,533 (71.0%)
+sp-route-1  base GDS, sign-off timing only         0.415     0.000  0.096  0         0    3,334,192 (81.7%)
+sp-sign-1   base, whole sign-off run, PASS         0.415     0.000  0.096  0         0    3,334,192 (81.7%)
 ==========  =====================================  ========  =====  =====  ========  ===  =================
 
 Trials in a scratch folder between these runs are not listed, except where a
 record names them.
+
+Rows sp-route-1 and sp-sign-1 (run sp-signoff-1) are the spare-cell base of
+release 1.4 in release 1.0's outline: its first layout with the project's
+checks and the sign-off command's timing checks (``sp-route-1.rst``), and
+the whole sign-off run of the same layout with ``--record``
+(``sp-signoff-1.rst``).
+Their area holds the 45,113 um2 of spare cells and leaves out the 488,651
+um2 of decoupling cells, as sign-off counts it. Runs sp-synth-1 and
+sp-place-1 recorded the base's synthesis and floorplan and its first spare
+placement, whose 187 clusters led to the cover of 120 um, and run
+mutant-equiv-1 the proofs of the surviving mutants of release 1.1's RTL.
 
 Rows l2-route-1 to l2-route-3 are the two-lane derivative's layouts in its
 own outline; their utilization is taken over its core of 3.79 mm2, and the
