@@ -656,7 +656,9 @@ eco-netlist-checks: $(ECO_BUILD)/final.v eco-synth
 MUTANT_BUILD   = build/mutants
 MUTANT_DIR     = spares/tests/mutants
 MUTANT_LIST    = $(MUTANT_DIR)/mutants.txt
-MUTANTS        = $(shell awk '$$1 ~ /^m[0-9]+$$/ { print $$1 }' $(MUTANT_LIST))
+# The source copies of the later releases hold no list, so it is read only
+# where it exists.
+MUTANTS        = $(if $(wildcard $(MUTANT_LIST)),$(shell awk '$$1 ~ /^m[0-9]+$$/ { print $$1 }' $(MUTANT_LIST)))
 MUTANT_THREADS ?= 4
 
 .PHONY: mutant-equiv $(addprefix mutant-equiv-,$(MUTANTS))

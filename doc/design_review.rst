@@ -463,7 +463,7 @@ pin were found to hold. The findings are listed below.
        keeps to plain fill cells.
      - the insertion in ``spares/flow/global_route.tcl``, with 0 router
        violations after it (run sp-route-1); DRC and LVS of the base's GDS
-       in its whole sign-off run, pending
+       clean in its whole sign-off run (run sp-signoff-1)
    * - S2
      - With clusters kept out of the channels, a capture flop at the east
        end of a 60 um channel of the evidence column is about 790 um from
@@ -491,7 +491,7 @@ pin were found to hold. The findings are listed below.
        spare table names the nearest net of each kind with a free load.
      - the spare table; the spare check's free loads, seen to fail on a
        leaf with 8 sinks (``make sp-test-check-spares``); the first
-       metal-only fix on the base, pending
+       metal-only fix on the base, which has not been made yet
    * - S4
      - A cluster has 34 inputs to tie low and 2 high. One tie-low cell
        drives 34 inputs against the fanout limit of 8.

@@ -502,9 +502,15 @@ chip changes to take the base:
 * **Decoupling.** The block carries 42,365 decoupling cells (488,651 um2) on
   VDD, about 1.4 nF by an estimate from their devices' gate area, inserted
   before detailed routing. The chip's supply analysis can count them.
-* **Power and IR.** The base's power and static drop are not yet recorded.
-  They come from its whole sign-off run. The grid and the supply pins are
-  release 1.0's, so the chip's straps land on the same TopMetal2 straps.
+* **Power and IR.** At the workload and the typical corner the base takes
+  96.72 mW (20.50 mW of it in the clock tree, run sp-signoff-1), against
+  96.46 mW for release 1.1, since the spares switch nothing. Its static drop
+  is 0.20% of the supply on VDD and 0.08% on VSS, fed over the supply pin
+  shapes on TopMetal2. The worst VDD node lies on the west edge at (32,
+  1111) um, where a clock leaf buffer stands among the fetch port's input
+  buffers, and the average drop, 0.32 mV, equals release 1.0's. The grid and
+  the supply pins are release 1.0's, so the chip's straps land on the same
+  TopMetal2 straps.
 * **Metal fill.** Like the other releases the block carries no metal or
   active fill, so the chip's fill step must fill over it. The base's layer
   densities have not been measured yet.

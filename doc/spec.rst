@@ -1672,6 +1672,12 @@ passed with the spares in. Timing repair rebuilt an a22oi in front of ten
 head copies as an a21oi fed by an and2, so the merge of register copies
 before the proof now also compares their cones by function. The scan shift
 simulation through every chain and the four-state reset simulation pass on
-the routed netlist of run sp-route-1. Power, IR drop and the figures of the
-whole sign-off are not yet recorded. They come from the base's whole
-sign-off run.
+the routed netlist of run sp-route-1. The whole sign-off run of the same
+layout, run sp-signoff-1, ended SIGNOFF PASS with 30 checks: 96.72 mW at the
+workload and the typical corner (release 1.0: 96.42 mW), a static drop of
+0.20% on VDD and 0.08% on VSS (release 1.0: 0.10% and 0.08%, the average
+drop unchanged at 0.32 mV, the worst VDD node on the west edge among the
+fetch port's input buffers), 121,178 placed cells, coverage of 98.6% of
+lines and 97.8% of branches, 27 of 30 and 20 of 20 mutants, 24 of 24
+gate-level runs, and the kit's DRC and LVS decks clean with the decoupling
+cells in.
