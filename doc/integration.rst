@@ -512,8 +512,10 @@ chip changes to take the base:
   the supply pins are release 1.0's, so the chip's straps land on the same
   TopMetal2 straps.
 * **Metal fill.** Like the other releases the block carries no metal or
-  active fill, so the chip's fill step must fill over it. The base's layer
-  densities have not been measured yet.
+  active fill, so the chip's fill step must fill over it. Every metal layer
+  from Metal1 to TopMetal2 lies below the kit's minimum density (Metal5
+  13.45% against 35%, TopMetal2 9.84% against 25%, run density-5), while
+  the decoupling cells raise Activ to 35.52%, above its minimum.
 
 The timing of the base's first layout is given below (sign-off timing of run
 sp-probe-1, fill exposure of run sp-route-1 by ``make sp-fill-exposure``).

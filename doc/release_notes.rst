@@ -370,7 +370,7 @@ release 1.1 implemented again from synthesis at 127.5 MHz in the outline of
 release 1.0, with the same ports, pin positions and macro places, and with
 spare cells in the rows so that later functional fixes can be made on its
 routed database in the metal and via layers alone. Its layout is that of run
-sp-route-1 (``runs/sp-route-1.rst``), and its release commit is a1b734a. Run
+sp-route-1 (``runs/sp-route-1.rst``), and its release commit is 7489f47. Run
 sp-signoff-1 signed it off with ``--record``: SIGNOFF PASS, 30 checks
 (``runs/sp-signoff-1.rst``). Run release-1.4, ``make signoff`` with the
 release bars on all five releases from a clean checkout of the release
@@ -447,9 +447,10 @@ The following points are added.
   register, whose data leave the dual-port SRAM 5.55 ns after its clock.
 * The static drop on VDD is 0.20% at one node on the west edge, twice
   release 1.0's worst, with the same average drop.
-* The block carries no metal fill, and its layer densities were not
-  measured; release 1.0's layers but GatPoly were below the kit's minimum
-  densities (run density-2), and the base's rows hold more cells.
+* The block carries no metal fill. Every metal layer from Metal1 to
+  TopMetal2 lies below the kit's minimum density (run density-5); the
+  decoupling cells raise Activ above its minimum and Metal1 to 34.38%
+  against 35%.
 * No metal-only fix has been made on the base yet, so the spare table and
   the free loads have not been used by a real change.
 * The three mutants that survive the default draw on release 1.1's RTL were

@@ -55,8 +55,9 @@ the whole sign-off run of the same layout with ``--record``
 Their area holds the 45,113 um2 of spare cells and leaves out the 488,651
 um2 of decoupling cells, as sign-off counts it. Runs sp-synth-1 and
 sp-place-1 recorded the base's synthesis and floorplan and its first spare
-placement, whose 187 clusters led to the cover of 120 um, and run
-mutant-equiv-1 the proofs of the surviving mutants of release 1.1's RTL.
+placement, whose 187 clusters led to the cover of 120 um, run density-5 its
+layer densities, and run mutant-equiv-1 the proofs of the surviving mutants
+of release 1.1's RTL.
 
 Rows l2-route-1 to l2-route-3 are the two-lane derivative's layouts in its
 own outline; their utilization is taken over its core of 3.79 mm2, and the
