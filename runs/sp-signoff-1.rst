@@ -11,7 +11,7 @@ Run sp-signoff-1: whole sign-off of the base
 ======
 
 The sign-off command ran on the layout of run sp-route-1 with ``--record``
-and 4 jobs, at commit 586679f (code as commit ab3d99a), in 5,664 s while a
+and 4 jobs, on the files of commit ab3d99a, in 5,664 s while a
 landing check shared the machine; its own process held at most 9.8 GB. It
 signed the base off, with the spares and decoupling cells in and no entry of
 their own in the configuration::
