@@ -374,7 +374,8 @@ sp-route-1 (``runs/sp-route-1.rst``), and its release commit is 7489f47. Run
 sp-signoff-1 signed it off with ``--record``: SIGNOFF PASS, 30 checks
 (``runs/sp-signoff-1.rst``). Run release-1.4, ``make signoff`` with the
 release bars on all five releases from a clean checkout of the release
-commit, is recorded in ``runs/release-1.4.rst``.
+commit, ended with status 0: all five SIGNOFF PASS, with the base's figures
+equal to those of run sp-signoff-1 (``runs/release-1.4.rst``).
 
 8.1 Change at the ports
 -----------------------

@@ -42,6 +42,7 @@ rel-1.3     four releases, release bars, PASS      0.922     0.000  0.072  0    
 rel-1.3b    make signoff, release bars, all PASS   0.922     0.000  0.072  0         0    2,695,533 (71.0%)
 sp-route-1  base GDS, sign-off timing only         0.415     0.000  0.096  0         0    3,334,192 (81.7%)
 sp-sign-1   base, whole sign-off run, PASS         0.415     0.000  0.096  0         0    3,334,192 (81.7%)
+rel-1.4     make signoff, release bars, all PASS   0.415     0.000  0.096  0         0    3,334,192 (81.7%)
 ==========  =====================================  ========  =====  =====  ========  ===  =================
 
 Trials in a scratch folder between these runs are not listed, except where a
@@ -57,7 +58,10 @@ um2 of decoupling cells, as sign-off counts it. Runs sp-synth-1 and
 sp-place-1 recorded the base's synthesis and floorplan and its first spare
 placement, whose 187 clusters led to the cover of 120 um, run density-5 its
 layer densities, and run mutant-equiv-1 the proofs of the surviving mutants
-of release 1.1's RTL.
+of release 1.1's RTL. Row rel-1.4 is run release-1.4, ``make signoff`` with
+the release bars on all five releases from a clean checkout of release
+1.4's commit, which ended with status 0 and all five SIGNOFF PASS; its
+slacks are the base's (``release-1.4.rst``).
 
 Rows l2-route-1 to l2-route-3 are the two-lane derivative's layouts in its
 own outline; their utilization is taken over its core of 3.79 mm2, and the
