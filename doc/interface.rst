@@ -138,9 +138,9 @@ high. At 4 lanes each return beat gives one cell.
 Each frame gives 2048 evidence words, logical rows 0 to 63 in order and word
 columns 0 to 31 in order within a row. Bits [8i+7:8i] of ``ev_data`` hold
 logical cell 8·``ev_col`` + i of logical row ``ev_row``, 8 bits unsigned. Words
-of rows 0 to FRAME_BANDS - 2 leave during the frame (row r while the BEV rows
-of band r + 1 pass the lane filter), and the rest in the flush after the
-frame's last BEV cell. At most one word leaves in a cycle, and there is no
+of rows 0 to FRAME_BANDS - 2 leave during the frame, and the rest in the flush
+after the frame's last BEV cell. Row r leaves after the last BEV cell of band
+r and before the last BEV cell of band r + 1. At most one word leaves in a cycle, and there is no
 backpressure.
 
 Logical column c covers BEV columns 128 + 2c and 129 + 2c, and logical row r
@@ -267,22 +267,27 @@ The bits of ``ERRORS`` are sticky and set as follows.
 Bit   Name              Set when
 ====  ================  ==================================================================
 0     TABLE             a cell whose patch has a camera lacks the slot camera at a corner
-1     LATE              more than 256 beats are outstanding (a return later than 256 cycles)
+1     LATE              more than 256 beats are outstanding
 2     NONE_OUTSTANDING  a return arrives with no beat outstanding
 ====  ================  ==================================================================
+
+LATE is set where more than 256 beats are outstanding. A return later than
+256 cycles with fewer outstanding is not flagged.
 
 The remaining write rules are as follows:
 
 * A write of 1 to ``CONTROL[0]`` in IDLE starts a frame. Outside IDLE it gets
   ERROR and has no effect. A write of 0 has no effect and gets OKAY.
-* ``FRAME_BANDS`` stores 1 for a written value of 0, and 64 for a value above
-  64.
+* ``FRAME_BANDS`` stores 1 for a value of 0 in bits [6:0], and 64 for one
+  above 64.
 * A ``GAIN_SEED`` write sets that working gain and clears blend_en. It takes
   effect in the lanes at the next frame start. A read returns the working gain,
   which during BLANK may be that of any iteration.
 * ``GAIN_CTRL.ITER`` = 0 disables the iterations.
 * ``ODO_SPEED`` and ``ODO_YAW`` keep their values, and the predictor uses them
   at each START.
+* ``ROLL`` shows a frame's offsets from the 91st core_clk edge after its
+  frame-start edge, before its first band update.
 * ``ERROR_IRQ.PENDING`` is read only, and a write to it is ignored. The
   reserved bits 31:1 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and 31:2 of
   ``ERROR_IRQ`` read 0 and ignore writes (release 1.1).
@@ -301,8 +306,9 @@ exactly as release 1.0, so a driver for release 1.0 runs unchanged.
 --------------
 
 When a frame's BLANK ends, the core returns to IDLE, increments
-``FRAME_COUNT`` and sends the frame-done event to the fabric side, which sets
-``IRQ_STATUS[0]`` a few hclk cycles later. A read that starts after
+``FRAME_COUNT`` and sends the frame-done event to the fabric side. The event sets
+``IRQ_STATUS[0]`` by the fifth hclk edge after the core_clk edge at which
+BLANK ends, and ``irq`` rises by the sixth, counted as in section 5.2. A read that starts after
 ``IRQ_STATUS[0]`` is set finds ``STATUS`` in IDLE and the new
 ``FRAME_COUNT``. With ``ERROR_IRQ.ENABLE`` at 0, ``irq`` rises only from
 ``IRQ_STATUS[0]``, so the same holds for a read that starts after ``irq``
@@ -319,6 +325,11 @@ takes it through a two-flop synchronizer, so PENDING follows ``ERRORS`` with
 the delays below. A read of ``ERROR_IRQ`` whose address phase is sampled at an
 hclk edge returns PENDING as it stands just after that edge. Edges are counted
 from the event, the first hclk edge after it being edge 1.
+
+NONE_OUTSTANDING and LATE are set at the core_clk edge after the edge that
+samples the stray return or the handshake that takes the count above 256.
+TABLE is set after the frame start and before the handshake of the bad cell's
+first request beat.
 
 ======================================================  ===============  ===========
 Event                                                   PENDING by edge  ``irq`` by
@@ -404,8 +415,10 @@ below.
    * - Return while no beat is outstanding
      - Dropped. ``ERRORS.NONE_OUTSTANDING`` is set.
    * - Return later than 256 cycles after its handshake
-     - ``ERRORS.LATE`` is set. The BEV cells and evidence words of that beat
-       and of every later beat are undefined until the next core reset.
+     - ``ERRORS.LATE`` is set where more than 256 beats are outstanding. A
+       return later than 256 cycles with fewer outstanding is not flagged.
+       The BEV cells and evidence words of that beat and of every later beat
+       are undefined until the next core reset.
    * - Return while the core is in reset or in the 256 cycles after release
      - Dropped, without an error and without a change of the outstanding
        count.

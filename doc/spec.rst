@@ -174,7 +174,8 @@ fv = v_result & 31.
 
 For a slot whose camera is c, each corner supplies pair 0 if the camera of
 pair 0 is c, else pair 1 if the camera of pair 1 is c. A corner with neither
-has no match, which is a table error for that slot.
+has no match, which is a table error for that slot. Slot B has a camera only
+where enB is 1.
 
 A cell is a fill cell if ``any`` is 0, if slot A has a table error, or if enB
 is 1 and slot B has a table error. A table error in a cell with ``any`` = 1
@@ -368,9 +369,9 @@ port as 32 words, ``ev_col`` 0 to 31 in order, each with the 8 logical cells
 
 Two base offsets, ``base_row`` (0 to 63) and ``base_col`` (0 to 255), map a
 logical cell (r, c) to the physical cell ((r + base_row) mod 64,
-(c + base_col) mod 256). Both are 0 after a core reset. At frame start the ego
-predictor gives the signed integer moves mr and mc, and the offsets become
-base_row + mr (mod 64) and base_col + mc (mod 256). A positive mr moves the
+(c + base_col) mod 256). Both are 0 after a core reset. The ego predictor's
+step at frame start gives the signed integer moves mr and mc, and when it
+ends the offsets become base_row + mr (mod 64) and base_col + mc (mod 256). A positive mr moves the
 content towards logical row 0.
 
 The logical rows that enter are 64 - mr to 63 for mr > 0 and 0 to -mr - 1 for
@@ -396,8 +397,10 @@ a row.
 7 Ego predictor
 ===============
 
-At each frame start, before the roll, the ego predictor takes one step of a
-two-state steady-state Kalman filter per axis. The inputs are ``ODO_SPEED``
+At each frame start the ego predictor takes one step of a two-state
+steady-state Kalman filter per axis. The step shares one 16-step multiplier
+and ends before the frame's first band update, so every evidence word of the
+frame uses the new offsets. The inputs are ``ODO_SPEED``
 (signed Q8.8, evidence rows per frame), ``ODO_YAW`` (signed Q4.12) and the
 gains K1 and K2 of ``PRED_GAIN`` (unsigned Q0.12, reset 0x800 and 0x200). The
 measurements are::
@@ -472,13 +475,13 @@ Code  State       Activity                                        Ends
 0     RESET_HOLD  requests held off, returns dropped              256 cycles after core reset release
 1     IDLE        table and configuration writable                START written
 2     ACTIVE      requests, returns, BEV output, band updates     last BEV cell of the frame
-3     FLUSH       last band and rows beyond a short frame         flush done
+3     FLUSH       last band and rows beyond a short frame         frame's last evidence word has left
 4     BLANK       gain iterations                                 iterations done
 ====  ==========  ==============================================  ======================================
 
 A START in IDLE gives a one-cycle frame start. At that edge the current gains
-and blend_en are latched, the ego predictor steps, the roll is applied, the
-gain sums are cleared and the address generator starts. ACTIVE ends with the
+and blend_en are latched, the ego predictor starts its step, the gain sums
+are cleared and the address generator starts. ACTIVE ends with the
 frame's last BEV cell (``bev_valid`` with ``bev_eol`` in row
 16·FRAME_BANDS - 1). When BLANK ends, the state returns to IDLE,
 ``FRAME_COUNT`` is incremented and the frame-done event is sent to the fabric
