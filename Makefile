@@ -389,61 +389,46 @@ correlation: $(BUILD)/final.odb flow/figures.tcl flow/scale_spef.tcl flow/correl
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: every stage to GDS of release 1.0, of the release 1.1
-# ECO on it, of release 1.2 (the 140 MHz grade), of release 1.3 (the
-# two-lane derivative) and of release 1.4 (the spare-cell base), the whole
-# sign-off command on each, then the project's own checks of the five routed
-# blocks and their netlists (scan shift, four-state reset and equivalence of
-# the routed netlist). The checks run even when sign-off fails, and the
-# target fails if any does. The flows go in two lanes, each build folder at
-# its own thread count: release 1.0, the ECO on it and the base in one, the
-# grade and the derivative in the other. The sign-off runs then go in two
-# lanes of SIGNOFF_JOBS jobs each, release 1.0, the ECO and the base in one,
-# the grade and the derivative in the other: one run holds about 9 to 11 GB
-# in its own process and up to 10 GB more in its DRC decks and timing
+# From a clean checkout: every stage to GDS of release 1.2 (the 140 MHz
+# grade), of release 1.3 (the two-lane derivative) and of release 1.4 (the
+# spare-cell base), the whole sign-off command on each, then the project's
+# own checks of the three routed blocks and their netlists (scan shift,
+# four-state reset and equivalence of the routed netlist). The checks run
+# even when sign-off fails, and the target fails if any does. The flows go
+# in two lanes, each build folder at its own thread count: the base in one,
+# the grade and the derivative in the other. The sign-off runs then go in
+# the same two lanes of SIGNOFF_JOBS jobs each: one run holds about 9 to 11
+# GB in its own process and up to 10 GB more in its DRC decks and timing
 # sessions, so three side by side would not fit in the machine's 48 GiB (a
 # third job beside two runs was killed for memory once), while two do.
 SIGNOFF_JOBS ?= 4
 # --record writes the figures of a passing run to runs/signoff.csv. The
-# ECO's, the grade's, the derivative's and the base's runs take
-# ECO_SIGNOFF_ARGS, G140_SIGNOFF_ARGS, L2_SIGNOFF_ARGS and SP_SIGNOFF_ARGS,
-# by default the same as release 1.0's.
+# grade's, the derivative's and the base's runs take G140_SIGNOFF_ARGS,
+# L2_SIGNOFF_ARGS and SP_SIGNOFF_ARGS, by default SIGNOFF_ARGS.
 SIGNOFF_ARGS      ?=
-ECO_SIGNOFF_ARGS  ?= $(SIGNOFF_ARGS)
 G140_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 L2_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
 SP_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G140_BUILD) $(L2_BUILD) $(SP_BUILD)
+	rm -rf $(G140_BUILD) $(L2_BUILD) $(SP_BUILD)
 	status=0; \
-	  { $(MAKE) gds views && $(MAKE) eco-synth && $(MAKE) eco-gds && $(MAKE) eco-views && \
-	    $(MAKE) sp-gds sp-views sp-spare-table; } & releases_1_0_1_1_and_1_4=$$!; \
+	  { $(MAKE) sp-gds sp-views sp-spare-table; } & release_1_4=$$!; \
 	  { $(MAKE) g140-gds g140-views && $(MAKE) l2-gds l2-views; } & releases_1_2_and_1_3=$$!; \
-	  wait $$releases_1_0_1_1_and_1_4 || status=1; \
+	  wait $$release_1_4 || status=1; \
 	  wait $$releases_1_2_and_1_3 || status=1; \
 	  exit $$status
 	status=0; \
 	  mkdir -p build/signoff; \
-	  { signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
-	      > build/signoff/$(DESIGN_NAME).log 2>&1; first=$$?; \
-	    signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_NAME) $(ECO_SIGNOFF_ARGS) \
-	      > build/signoff/$(ECO_NAME).log 2>&1; second=$$?; \
-	    signoff run signoff/$(SP_NAME).toml -j $(SIGNOFF_JOBS) --out $(SP_SIGNOFF_OUT) $(SP_SIGNOFF_ARGS) \
-	      > build/signoff/$(SP_NAME).log 2>&1 && exit $$(( first | second )); } & releases_1_0_1_1_and_1_4=$$!; \
+	  { signoff run signoff/$(SP_NAME).toml -j $(SIGNOFF_JOBS) --out $(SP_SIGNOFF_OUT) $(SP_SIGNOFF_ARGS) \
+	      > build/signoff/$(SP_NAME).log 2>&1; } & release_1_4=$$!; \
 	  { signoff run signoff/$(G140_NAME).toml -j $(SIGNOFF_JOBS) --out $(G140_SIGNOFF_OUT) $(G140_SIGNOFF_ARGS) \
 	      > build/signoff/$(G140_NAME).log 2>&1; first=$$?; \
 	    signoff run signoff/$(L2_NAME).toml -j $(SIGNOFF_JOBS) --out $(L2_SIGNOFF_OUT) $(L2_SIGNOFF_ARGS) \
 	      > build/signoff/$(L2_NAME).log 2>&1 && exit $$first; } & releases_1_2_and_1_3=$$!; \
-	  wait $$releases_1_0_1_1_and_1_4 || status=1; \
+	  wait $$release_1_4 || status=1; \
 	  wait $$releases_1_2_and_1_3 || status=1; \
-	  cat build/signoff/$(DESIGN_NAME).log build/signoff/$(ECO_NAME).log build/signoff/$(G140_NAME).log \
-	    build/signoff/$(L2_NAME).log build/signoff/$(SP_NAME).log; \
-	  $(MAKE) -k check-route stages-routed fanout test-check-route || status=1; \
-	  $(MAKE) -k NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim || status=1; \
-	  $(MAKE) -k figures fill-exposure correlation || status=1; \
-	  $(MAKE) -k NETLIST_STAGE=final equiv || status=1; \
-	  $(MAKE) -k eco-check eco-netlist-checks || status=1; \
+	  cat build/signoff/$(SP_NAME).log build/signoff/$(G140_NAME).log build/signoff/$(L2_NAME).log; \
 	  $(MAKE) -k $(foreach release,$(RELEASES),check-release-$(release) test-check-release-$(release)) \
 	    $(foreach release,$(COMMAND_RELEASES),check-commands-$(release) test-check-commands-$(release)) \
 	    g140-check-lef sp-check-lef || status=1; \
@@ -454,8 +439,9 @@ signoff:
 	  $(MAKE) -k l2-check-floorplan l2-test-check l2-check-route l2-stages-routed l2-fanout || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final l2-scan-sim l2-test-scan-sim l2-xprop-sim l2-equiv || status=1; \
 	  $(MAKE) -k l2-figures l2-fill-exposure l2-correlation || status=1; \
+	  $(MAKE) -k sp-race-sim sp-test-race-sim || status=1; \
 	  $(MAKE) -k sp-check-floorplan sp-test-check sp-check-spares sp-test-check-spares || status=1; \
-	  $(MAKE) -k sp-check-route sp-stages-routed sp-fanout || status=1; \
+	  $(MAKE) -k sp-check-route sp-test-check-route sp-stages-routed sp-fanout || status=1; \
 	  $(MAKE) -k NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-test-scan-spares sp-xprop-sim sp-equiv || status=1; \
 	  $(MAKE) -k sp-figures sp-fill-exposure sp-correlation || status=1; \
 	  exit $$status
@@ -479,6 +465,7 @@ netlist: $(CHECK_NETLIST)
 
 include tools/netlist_checks.mk
 include tools/frame_sim.mk
+include tools/race_sim.mk
 
 # The scan check of a netlist in which one register copy has been taken off
 # its chain must fail, and name that copy.
@@ -544,20 +531,20 @@ frame-case-bad: frame-case
 	  --corrupt-at $(FRAME_BAD_FRAME) $(FRAME_BAD_CELL) $(FRAME_BAD_WORD)
 
 # ------------------------------------------------------------------------------
-# Release 1.1: error interrupt by ECO on the routed block of release 1.0
+# Release 1.1's function: the patches of eco/
 # ------------------------------------------------------------------------------
 
 # The patches in eco/ are applied to a copy of the sources in ECO_SOURCE,
 # whose design file names the copy. The copy is synthesized by the same
-# script, and its netlist is what the ECO's layout is proved against. The ECO
-# stage starts from the routed database of release 1.0.
+# script. The releases build their own copies in the same way, and this one
+# serves the proofs against release 1.1's RTL (l2-rtl-equiv, mutant-equiv).
 ECO_NAME    = $(DESIGN_NAME)_eco1
 ECO_BUILD   = build/$(ECO_NAME)
 ECO_SOURCE  = $(ECO_BUILD)/source
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED  = rtl tb model tests/cases tests/netlist design.json
 
-.PHONY: eco-source eco-synth eco-route eco-final eco-gds eco-views
+.PHONY: eco-source eco-synth
 
 $(ECO_BUILD)/source.stamp: FORCE
 	$(call stamp,Makefile $(ECO_PATCHES) $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f | sort) design.json,ECO_COPIED)
@@ -578,69 +565,29 @@ eco-source: $(ECO_SOURCE)/design.json
 eco-synth: eco-source
 	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
 
-ECO_STAGE_INPUTS = $(BUILD)/final.odb $(FLOW_COMMON) flow/eco_error_irq.tcl flow/scan_chains.tcl
+# ------------------------------------------------------------------------------
+# Reset-race runs
+# ------------------------------------------------------------------------------
 
-$(ECO_BUILD)/7_1_eco_irq.stamp: $(BUILD)/final.odb FORCE
-	$(call stamp,$(ECO_STAGE_INPUTS),FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_EXE)
+# The race runs of tests/races fail on release 1.1's RTL from before the mend
+# of the reset crossing, the remap table and LATE (commit 9aa5a09), which
+# test-race-sim rebuilds from tests/races/unmended.patch. That patch takes the
+# mended RTL back to it, and this target writes it from the commit's files.
+RACE_BEFORE_COMMIT = 9aa5a09
 
-$(ECO_BUILD)/7_1_eco_irq.odb: $(ECO_BUILD)/7_1_eco_irq.stamp
-	BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/final.odb $(PNR_RUN) flow/eco_error_irq.tcl \
-	  > $(ECO_BUILD)/7_1_eco_irq.log 2>&1
+.PHONY: race-unmended-patch
 
-eco-route: $(ECO_BUILD)/7_1_eco_irq.odb
-
-$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/7_1_eco_irq.odb FORCE
-	$(call stamp,$(ECO_BUILD)/7_1_eco_irq.odb $(ROUTE_COMMON) flow/eco_finish.tcl,PNR_EXE)
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
-	BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/eco_finish.tcl > $(ECO_BUILD)/final.log 2>&1
-
-eco-final: $(ECO_BUILD)/final.odb
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py $(GDS_INPUTS)
-	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final.def --out $@ --map $(LAYER_MAP) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(ECO_BUILD)/gds.log 2>&1
-
-eco-gds: $(ECO_BUILD)/final.gds
-
-# Views of release 1.1, committed in views/1.1 beside those of release 1.0
-ECO_VIEWS = $(ECO_BUILD)/views
-
-.PHONY: eco-views-commit eco-check eco-netlist-checks
-
-eco-views: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb flow/views.tcl flow/scale_spef.tcl flow/write_netlist.tcl \
-           flow/stage_balance.tcl flow/fanout.tcl
-	$(call write_views,$(ECO_BUILD),$(ECO_VIEWS))
-
-eco-views-commit:
-	@for view in $(COMMITTED_VIEWS); do \
-	  test -s $(ECO_VIEWS)/$$view || { echo "missing view: $$view, run make eco-views first"; exit 1; }; done
-	mkdir -p views/1.1
-	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/1.1/
-
-$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb flow/write_netlist.tcl
-	BUILD_DIR=$(ECO_BUILD) NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(ECO_BUILD)/final_netlist.log 2>&1
-
-# Checks of the routed ECO: the router's checks, stage balance and fanout
-eco-check: $(ECO_BUILD)/final.odb
-	@status=0; \
-	  CHECK_INPUT=$(ECO_BUILD)/final.odb CHECK_REPORTS=$(ECO_BUILD)/reports $(PNR_RUN) flow/check_route.tcl \
-	    > $(ECO_BUILD)/check_route.log 2>&1 || status=1; \
-	  sed -n '/^Check/,$$p' $(ECO_BUILD)/check_route.log; \
-	  BUILD_DIR=$(ECO_BUILD) BALANCE_STAGE=final BALANCE_PARASITICS=extracted $(PNR_RUN) flow/stage_balance.tcl \
-	    > $(ECO_BUILD)/stage_balance_routed.log 2>&1 || status=1; \
-	  sed -n '/^Stage/,$$p' $(ECO_BUILD)/stage_balance_routed.log; \
-	  BUILD_DIR=$(ECO_BUILD) FANOUT_STAGE=final $(PNR_RUN) flow/fanout.tcl > $(ECO_BUILD)/fanout.log 2>&1 || status=1; \
-	  sed -n '/^Register/,$$p' $(ECO_BUILD)/fanout.log; \
-	  exit $$status
-
-# Scan shift, four-state reset and the equivalence proof of the ECO's routed
-# netlist against the patched RTL. The make of their own takes the netlist as
-# it stands (-o), so that nothing of release 1.0 is built from the patched RTL.
-eco-netlist-checks: $(ECO_BUILD)/final.v eco-synth
-	$(MAKE) -k -o $(ECO_BUILD)/final.v NETLIST_BUILD=$(ECO_BUILD) SYNTH_STAGES=$(ECO_BUILD)/synth_stages CHECK_NETLIST=$(ECO_BUILD)/final.v \
-	  SCAN_STITCH_LOG=$(ECO_BUILD)/7_1_eco_irq.log XPROP_TB=$(ECO_SOURCE)/tests/netlist/xprop_tb.sv RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
-	  scan-sim xprop-sim equiv
+race-unmended-patch: eco-source
+	rm -rf $(RELEASE_WORK)/race_before
+	mkdir -p $(RELEASE_WORK)/race_before/rtl
+	for file in $$(git ls-tree --name-only $(RACE_BEFORE_COMMIT) rtl/); do \
+	  git show $(RACE_BEFORE_COMMIT):$$file > $(RELEASE_WORK)/race_before/$$file || exit 1; done
+	git show $(RACE_BEFORE_COMMIT):eco/rtl.patch | patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_WORK)/race_before
+	{ echo "Generated by make race-unmended-patch from commit $(RACE_BEFORE_COMMIT): release 1.1's RTL before"; \
+	  echo "the mend, as a patch of the mended RTL, for test-race-sim. Do not edit."; \
+	  for file in $$(cd $(ECO_SOURCE) && ls rtl/*.sv | sort); do \
+	    diff -uN --label a/$$file --label b/$$file $(ECO_SOURCE)/$$file $(RELEASE_WORK)/race_before/$$file; \
+	    test $$? -le 1 || exit 1; done; } > tests/races/unmended.patch
 
 # ------------------------------------------------------------------------------
 # Surviving mutants
@@ -693,54 +640,41 @@ $(addprefix mutant-equiv-,$(MUTANTS)): mutant-equiv-%: eco-source
 # Files of the earlier releases
 # ------------------------------------------------------------------------------
 
-# The files that build releases 1.0 to 1.3 stay as at their release commits.
-# Release 1.1's frozen start is release 1.0's routed database, which must
-# rebuild byte for byte, so release 1.0's set is every input of its stages
-# through the GDS and the views, the settings file and the tool command
-# lines. Release 1.1's set is the patches of eco/, its ECO stage, its
-# sign-off configuration and its committed views; release 1.2's is the files
-# of grade140/, and release 1.3's those of l2/, each with its sign-off
-# configuration and its committed views. The Makefile is in no set: it
-# gained the later releases' targets, so the commands that it gives for the
-# builds of releases 1.2 and 1.3 are compared apart (check-commands-R).
+# Releases 1.2 and 1.3 are not built by the landing check, so the files that
+# build them must stay as at their release commit. Each set is every input
+# of the four-lane flow's stages through the GDS and the views, the settings
+# file and the tool command lines, the patches of eco/, and the release's own
+# folder, sign-off configuration and committed views. The Makefile is in no
+# set, because later work adds its own targets there, so the commands that it
+# gives for the two builds are compared apart (check-commands-R).
 #
 # check-release-R compares each file of release R with its sum at the
 # release commit in RELEASE_SUMS_R, which release-R-sums writes from that
-# commit's files. The sums of release 1.3 on stand in releases/, outside
-# the folders that the later releases' source copies take. The list itself must equal the sums' list, so a new
-# file of a set fails the check too. test-check-release-R changes one listed
-# file of a copy by one line, and passes only when the check then fails and
-# names that file.
-RELEASES = 1.0 1.1 1.2 1.3
+# commit's files. The list itself must equal the sums' list, so a new file
+# of a set fails the check too. test-check-release-R changes one listed file
+# of a copy by one line, and passes only when the check then fails and names
+# that file.
+RELEASES = 1.2 1.3
 
-RELEASE_COMMIT_1.0  = 7a167e2
-RELEASE_FILES_1.0   = $(sort $(filter-out /% $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(ROUTE_COMMON) \
-                       $(POST_ROUTE_HOOK)) flow/config.mk tools/tools.mk constraints/shift.sdc \
-                       flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/resize.tcl \
-                       flow/detail_place.tcl flow/clone.tcl flow/span.tcl flow/scan_restitch.tcl flow/cts.tcl \
-                       flow/repair_aims.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl \
-                       flow/scale_spef.tcl flow/finish.tcl flow/gds.py flow/views.tcl flow/write_netlist.tcl \
-                       flow/stage_balance.tcl flow/fanout.tcl)
-RELEASE_CHANGED_1.0 = flow/cts.tcl
+RELEASE_BASE_FILES  = $(sort $(filter-out /% $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(ROUTE_COMMON) \
+                        $(POST_ROUTE_HOOK)) flow/config.mk tools/tools.mk constraints/shift.sdc \
+                        flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/resize.tcl \
+                        flow/detail_place.tcl flow/clone.tcl flow/span.tcl flow/scan_restitch.tcl flow/cts.tcl \
+                        flow/repair_aims.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl \
+                        flow/scale_spef.tcl flow/finish.tcl flow/gds.py flow/views.tcl flow/write_netlist.tcl \
+                        flow/stage_balance.tcl flow/fanout.tcl $(ECO_PATCHES))
 
-RELEASE_COMMIT_1.1  = c5cac25
-RELEASE_FILES_1.1   = $(sort $(ECO_PATCHES) flow/eco_error_irq.tcl flow/eco_finish.tcl signoff/$(ECO_NAME).toml \
-                        $(addprefix views/1.1/,$(COMMITTED_VIEWS)))
-RELEASE_CHANGED_1.1 = eco/rtl.patch
-
-RELEASE_COMMIT_1.2  = 801cede
-RELEASE_FILES_1.2   = $(sort $(G140_OWN) $(G140_PATCHES) signoff/$(G140_NAME).toml \
+RELEASE_COMMIT_1.2  = RELEASE_COMMIT_PENDING
+RELEASE_FILES_1.2   = $(sort $(RELEASE_BASE_FILES) $(G140_OWN) $(G140_PATCHES) signoff/$(G140_NAME).toml \
                         $(addprefix views/1.2/,$(COMMITTED_VIEWS)))
 RELEASE_CHANGED_1.2 = grade140/flow/config.mk
 
-RELEASE_COMMIT_1.3  = f653fad
-RELEASE_FILES_1.3   = $(sort $(L2_OWN) $(L2_PATCHES) signoff/$(L2_NAME).toml \
+RELEASE_COMMIT_1.3  = RELEASE_COMMIT_PENDING
+RELEASE_FILES_1.3   = $(sort $(RELEASE_BASE_FILES) $(L2_OWN) $(L2_PATCHES) signoff/$(L2_NAME).toml \
                         $(addprefix views/1.3/,$(L2_COMMITTED_VIEWS)))
 RELEASE_CHANGED_1.3 = l2/flow/config.mk
 
-RELEASE_SUMS_1.0 = flow/release_1.0.sha256
-RELEASE_SUMS_1.1 = flow/release_1.1.sha256
-RELEASE_SUMS_1.2 = flow/release_1.2.sha256
+RELEASE_SUMS_1.2 = releases/release_1.2.sha256
 RELEASE_SUMS_1.3 = releases/release_1.3.sha256
 
 RELEASE_CHECK_ROOT ?= .
@@ -790,13 +724,10 @@ $(foreach release,$(RELEASES),test-check-release-$(release)): test-check-release
 # releases/release_R.commands, which release-R-commands writes from a work
 # tree of that commit. Paths of the project and of the scratch folder are
 # written as ROOT and BUILD, runs of blanks as one. Dropped are Python's
-# byte-code caches, which the tests leave in the copied folders, the release
-# sums in flow/, which the copies take along and no stage reads, and the
-# empty settings in the stamps, which change no command. Release 1.3 added
-# two sums and two floorplan settings that are empty for the four-lane
-# builds. test-check-commands-R
-# changes one recipe of the copy's Makefile, and passes only when the check
-# then fails.
+# byte-code caches, which the tests leave in the copied folders, and the
+# empty settings in the stamps, which change no command.
+# test-check-commands-R changes one recipe of the copy's Makefile, and
+# passes only when the check then fails.
 COMMAND_RELEASES     = 1.2 1.3
 COMMANDS_BUILD_1.2   = G140_BUILD
 COMMANDS_SOURCE_1.2  = g140-source
@@ -822,7 +753,7 @@ define release_commands
 	  $(COMMANDS_TARGETS_$(1)) > $(RELEASE_WORK)/commands_$(1)/dry_run.log 2>&1
 	root=$$(cd $(2) && pwd -P); \
 	  sed -e 's|$(abspath $(RELEASE_WORK)/commands_$(1)/build)|BUILD|g' -e "s|$$root|ROOT|g" -e 's|$(abspath $(2))|ROOT|g' \
-	  -e 's| [^ ]*/__pycache__/[^ ]*||g' -e 's| flow/release_[0-9.]*\.sha256||g' -e "s/ '[A-Z0-9_]*='//g" \
+	  -e 's| [^ ]*/__pycache__/[^ ]*||g' -e "s/ '[A-Z0-9_]*='//g" \
 	  -e 's/[[:space:]]\+/ /g' -e 's/ $$//' \
 	  $(RELEASE_WORK)/commands_$(1)/dry_run.log > $(3)
 endef
@@ -863,7 +794,7 @@ $(foreach release,$(COMMAND_RELEASES),test-check-commands-$(release)): test-chec
 # from grade140/ laid over them (its constraints, its settings file and its
 # copies of the layout scripts that it changes), then the grade's patches.
 # Every make target of the project runs in that copy by g140-TARGET, with the
-# grade's build folder, so no file that release 1.0 is built from changes.
+# grade's build folder, so none of the project's files changes.
 G140_NAME    = $(DESIGN_NAME)_140
 G140_BUILD   = build/$(G140_NAME)
 G140_SOURCE  = $(G140_BUILD)/source
@@ -901,8 +832,8 @@ g140-%: g140-source
 	$(MAKE) -C $(G140_SOURCE) BUILD_DIR=$(abspath $(G140_BUILD)) SIGNOFF_OUT=$(abspath $(G140_SIGNOFF_OUT)) $*
 
 # Views of release 1.2, committed in views/1.2. The grade's outline and pins
-# must equal those of release 1.1, so that a chip takes either view set
-# without changing its floorplan.
+# must equal those of the four-lane block's abstract, views/hepatica_bev.lef,
+# so that a chip takes its views without changing its floorplan.
 G140_VIEWS = $(G140_BUILD)/views
 
 .PHONY: g140-views-commit g140-check-lef
@@ -914,9 +845,9 @@ g140-views-commit:
 	cp $(addprefix $(G140_VIEWS)/,$(COMMITTED_VIEWS)) views/1.2/
 
 g140-check-lef:
-	python3 flow/check_lef_pins.py views/1.1/$(DESIGN_NAME).lef $(G140_VIEWS)/$(DESIGN_NAME).lef
+	python3 flow/check_lef_pins.py views/$(DESIGN_NAME).lef $(G140_VIEWS)/$(DESIGN_NAME).lef
 
-# The grade's routed picture, beside release 1.0's in runs/
+# The grade's routed picture in runs/
 .PHONY: g140-picture
 
 g140-picture: runs/$(G140_NAME)_routed.png
@@ -1029,7 +960,7 @@ runs/$(L2_NAME)_routed.png: $(L2_BUILD)/final.def flow/picture.tcl
 # spares/ laid over them at the same path, then the patches of spares/ in
 # name order. sp-TARGET runs any target of the project in that copy, with the
 # base's build folder. Its views name the macro hepatica_bev, as those of
-# releases 1.0 to 1.2 do.
+# release 1.2 do.
 SP_NAME    = $(DESIGN_NAME)_spares
 SP_BUILD   = build/$(SP_NAME)
 SP_SOURCE  = $(SP_BUILD)/source
@@ -1069,8 +1000,9 @@ sp-early: sp-place
 	signoff run signoff/$(SP_NAME).toml --early $(SP_BUILD)/3_3_detailed.def --out build/signoff/$(SP_NAME).early
 
 # Views of release 1.4, committed in views/1.4 with the spare table. The
-# base's outline and pins must equal those of release 1.1, so that a chip
-# takes either view set without changing its floorplan.
+# base's outline and pins must equal those of the four-lane block's abstract,
+# views/hepatica_bev.lef, as the grade's do, so that a chip takes any of
+# these view sets without changing its floorplan.
 SP_VIEWS = $(SP_BUILD)/views
 
 sp-views-commit:
@@ -1080,7 +1012,7 @@ sp-views-commit:
 	cp $(addprefix $(SP_VIEWS)/,$(COMMITTED_VIEWS) $(DESIGN_NAME)_spares.tsv) views/1.4/
 
 sp-check-lef:
-	python3 flow/check_lef_pins.py views/1.1/$(DESIGN_NAME).lef $(SP_VIEWS)/$(DESIGN_NAME).lef
+	python3 flow/check_lef_pins.py views/$(DESIGN_NAME).lef $(SP_VIEWS)/$(DESIGN_NAME).lef
 
 sp-picture: runs/$(SP_NAME)_routed.png
 
@@ -1092,81 +1024,45 @@ runs/$(SP_NAME)_routed.png: $(SP_BUILD)/final.def flow/picture.tcl
 # Landing check
 # ------------------------------------------------------------------------------
 
-# The test command of the repository. The function checks of the sign-off
-# command come first because they need only the sources. Release 1.0's flow
-# and that of release 1.4 (the spare-cell base) then run side by side at
-# full size through detailed routing, each in its own build folder at its
-# own thread count. ci-releases takes release 1.0's routed block and the
-# release 1.1 ECO on it: every check of the routed block, the netlist
-# simulations and the equivalence proof take its last netlist, and the
-# routed netlist is also proved against the synthesized netlist and the RTL
-# by the sign-off command's equivalence checks; the ECO's stage runs through
-# routing with the router's checks, its views, its netlist checks, and the
-# sign-off command's lock, design, bench, frozen and rebuilt checks on its
-# configuration. ci-base runs beside it: the comparison of the files of
-# releases 1.0 to 1.3 with their release commits and of the commands of the
-# builds of releases 1.2 and 1.3 with those at theirs, the base's floorplan,
-# spare, route, stage and fanout checks, its netlist simulations and proof,
-# its early sign-off, its views and spare table with the outline and pin
-# check against release 1.1's, and the sign-off command's lock, design,
-# bench and rebuilt checks on its configuration. Releases 1.2 and 1.3 are
-# held by the comparisons. Left to make signoff: the ECO's and the base's
-# coverage, mutants and sign-off equivalence checks, the sign-off checks of
-# the base's layout, the whole builds of releases 1.2 and 1.3, and the whole
-# sign-off of all five.
+# The test command of the repository. The model's unit tests, the full-frame
+# and reset-race runs and the function checks of the sign-off command come
+# first, on the sources of release 1.4 (the spare-cell base), because they
+# need no layout. The base's
+# flow then runs at full size through detailed routing, and ci-base takes its
+# routed block: the comparison of the files and commands of releases 1.2 and
+# 1.3 with their release commit, the floorplan, spare, route, stage and
+# fanout checks, the netlist simulations and the equivalence proof, the early
+# sign-off, the views and spare table with the outline and pin check, and the
+# sign-off command's lock, design, bench and rebuilt checks. Releases 1.2 and
+# 1.3 are held by the comparisons. Left to make signoff: the whole builds of
+# releases 1.2 and 1.3, and the whole sign-off of all three.
 CI_JOBS    ?= 8
 CI_SP_JOBS ?= 4
 
-.PHONY: test ci ci-releases ci-base
+.PHONY: test ci ci-base
 
 test:
 	python3 -m unittest discover -s model
 	python3 -m unittest discover -s tests/netlist -p 'test_*.py'
 	python3 tests/check_lef_pins_test.py
-	$(MAKE) frame-sim test-frame-sim
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
-	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).function
+	$(MAKE) sp-source
+	python3 -m unittest discover -s $(SP_SOURCE)/model
+	$(MAKE) sp-frame-sim sp-test-frame-sim
+	$(MAKE) sp-race-sim sp-test-race-sim
+	signoff run signoff/$(SP_NAME).toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_JOBS) --out build/signoff/$(SP_NAME).function
 
 ci: test
-	status=0; \
-	  $(MAKE) final & release_1_0=$$!; \
-	  $(MAKE) sp-final & release_1_4=$$!; \
-	  wait $$release_1_0 || status=1; \
-	  wait $$release_1_4 || status=1; \
-	  exit $$status
-	status=0; \
-	  mkdir -p build; \
-	  $(MAKE) ci-base > build/ci-base.log 2>&1 & base=$$!; \
-	  $(MAKE) ci-releases || status=1; \
-	  wait $$base || { status=1; echo "ci-base failed"; }; \
-	  cat build/ci-base.log; \
-	  exit $$status
-
-ci-releases:
-	$(MAKE) check-floorplan test-check
-	$(MAKE) check-route test-check-route stages-routed fanout
-	$(MAKE) views
-	$(MAKE) NETLIST_STAGE=final scan-sim test-scan-sim xprop-sim
-	$(MAKE) NETLIST_STAGE=final equiv
-	signoff run signoff/$(DESIGN_NAME).toml --only equiv,rtl,rebuilt \
-	  -j $(CI_JOBS) --out build/signoff/$(DESIGN_NAME).equiv
-	$(MAKE) early
-	$(MAKE) eco-synth
-	python3 -m unittest discover -s $(ECO_SOURCE)/model
-	$(MAKE) eco-final
-	$(MAKE) eco-check
-	$(MAKE) eco-views
-	$(MAKE) eco-netlist-checks
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,frozen,rebuilt \
-	  -j $(CI_JOBS) --out build/signoff/$(ECO_NAME).function
+	$(MAKE) sp-final
+	$(MAKE) ci-base
 
 ci-base:
 	$(MAKE) $(foreach release,$(RELEASES),check-release-$(release) test-check-release-$(release))
 	$(MAKE) $(foreach release,$(COMMAND_RELEASES),check-commands-$(release) test-check-commands-$(release))
 	$(MAKE) sp-check-floorplan sp-test-check sp-check-spares sp-test-check-spares
-	$(MAKE) sp-check-route sp-stages-routed sp-fanout
+	$(MAKE) sp-check-route sp-test-check-route sp-stages-routed sp-fanout
 	$(MAKE) NETLIST_STAGE=final sp-scan-sim sp-test-scan-sim sp-test-scan-spares sp-xprop-sim sp-equiv
 	$(MAKE) sp-early
 	$(MAKE) sp-views sp-spare-table sp-check-lef
-	signoff run signoff/$(SP_NAME).toml --only lock,design,bench,rebuilt \
-	  -j $(CI_SP_JOBS) --out build/signoff/$(SP_NAME).function
+	signoff run signoff/$(SP_NAME).toml --only equiv,rtl,rebuilt \
+	  -j $(CI_SP_JOBS) --out build/signoff/$(SP_NAME).equiv

@@ -98,8 +98,8 @@ set_input_delay  {*}$fabric_edge -min 0.0  $test_in -add_delay
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
-# Fabric to core: the request into its sync_2ff, the command held with it, and
-# hresetn into its reset_sync. One core period bounds the settling time.
+# Fabric to core: the request and hresetn into their sync_2ff, and the command
+# held with the request. One core period bounds the settling time.
 set_max_delay 7.84 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # Core to fabric: the acknowledge and frame-done toggle into their sync_2ff and
@@ -117,7 +117,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # ------------------------------------------------------------------------------
 
 # core_rst_n is asserted asynchronously and released through a reset_sync in
-# each domain. Bound its raw paths to one core period and drop hold on them.
+# each domain, and also reaches the fabric side as a level through a sync_2ff.
+# Bound its raw paths to one core period and drop hold on them.
 set_max_delay 7.84 -ignore_clock_latency -from [get_ports core_rst_n]
 
 # The raw reset has no clock, so a hold check on it has no edge to refer to.

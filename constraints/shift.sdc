@@ -102,9 +102,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# In test mode both reset pins reach the flops of both clocks through the
-# reset_sync bypass, and the tester holds them still during shift. Both are
-# asynchronous here, bounded to one core period.
+# In test mode core_rst_n reaches the flops through the reset_sync bypasses
+# and hresetn resets the slave directly. Each also reaches the other domain's
+# level sync_2ff. The tester holds them still during shift. Both are bounded
+# to one core period here.
 set_max_delay 7.84 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 
 # The raw resets have no clock, so a hold check on them has no edge to refer to.

@@ -42,8 +42,9 @@ Port            Kind                  Edge  Requirement
 No phase relation between the two clocks is assumed. Each reset must be held
 for at least 16 hclk cycles (160 ns) with both clocks running, which clears
 the synchronizers, the handshake between the clocks and the compute pipeline.
-The derivation is in the Hepatica-BEV Specification, section 12. Either reset
-may be asserted alone. A core reset alone clears the evidence grid and the
+The derivation is in the Hepatica-BEV Specification, section 12. At power-up
+both resets must be asserted together, and after that either may be asserted
+alone. A core reset alone clears the evidence grid and the
 gains but keeps the remap table, so the table need not be reloaded after it.
 
 The port timing below was assumed in the block's constraints and must hold in

@@ -351,9 +351,9 @@ Software clears the error interrupt by writing 1 to the set bits of
 ``ERRORS``. A cause that persists sets its bit again at once, so PENDING does
 not fall and ``irq`` stays high:
 
-* LATE is set again by each request beat issued while 256 beats stay
-  outstanding. A fetch engine that has stopped returning keeps it set for the
-  rest of the frame.
+* LATE is set again at every core_clk edge while more than 256 beats are
+  outstanding, whether or not beats are still issued. A fetch engine that has
+  stopped returning keeps it set until the core reset.
 * TABLE is set again at each cell of a patch that lacks the slot camera.
 
 The handler therefore clears ``ERRORS``, reads ``ERROR_IRQ``, and where
@@ -443,11 +443,12 @@ each side, the ports behave as follows:
 * ``fe_req_valid``, ``bev_valid`` and ``ev_valid`` are low, and returns are
   dropped.
 
-The fabric side sees the core in reset until the second hclk edge after
-``core_rst_n`` rises. An access whose address phase is sampled at the first or
-second hclk edge after the rise gets ERROR. One sampled at the third edge gets
-ERROR or crosses to the core, depending on where the rise falls against the
-synchronizer's edges. From the fourth edge on, accesses cross to the core.
+The fabric side sees the core in reset from the first hclk edge after
+``core_rst_n`` falls until the second hclk edge after it rises. An access whose
+address phase is sampled at the first or second hclk edge after the rise gets
+ERROR. One sampled at the third edge gets ERROR or crosses to the core,
+depending on where the rise falls against the synchronizer's edges. From the
+fourth edge on, accesses cross to the core.
 
 The core leaves reset at the second core_clk edge after ``core_rst_n`` rises
 and stays in RESET_HOLD for 256 core_clk cycles. In RESET_HOLD, register
@@ -467,11 +468,14 @@ While ``hresetn`` is low the AHB slave accepts no transfer, ``hreadyout`` is
 1, ``hresp`` is 0 and ``irq`` is 0. ``IRQ_STATUS``, ``IRQ_ENABLE`` and
 ``ERROR_IRQ.ENABLE`` are cleared, and so is the synchronizer behind PENDING.
 The fabric reset does not clear ``ERRORS`` or the core's error level. The core
-side of the crossing returns to idle. A core-side access that was crossing
-when ``hresetn`` fell either takes effect in full or not at all. The frame in
-progress continues and its outputs are unchanged. A frame-done event while
-``hresetn`` is low, or in the first two core_clk cycles after it rises, is
-lost, and ``STATUS`` still shows the state.
+takes ``hresetn`` through a two-flop synchronizer and sees the fabric in reset
+from the third or fourth core_clk edge after ``hresetn`` falls until the second
+or third after it rises. In that time the core side of the crossing returns to
+idle and executes no command. A core-side access that was crossing when
+``hresetn`` fell either takes effect in full or not at all, because the
+command stays held while the core may take it. The frame in progress
+continues and its outputs are unchanged. A frame-done event while the core
+sees the fabric in reset is lost, and ``STATUS`` still shows the state.
 
 An access whose address phase is sampled at the first hclk edge after
 ``hresetn`` rises is served normally. In release 1.1 a read of ``ERROR_IRQ``
@@ -482,7 +486,8 @@ through the reset.
 7.3 Both resets
 ---------------
 
-When both resets are asserted together, the rules of both sections apply.
+When both resets are asserted together, the rules of both sections apply. At
+power-up both resets must be asserted together.
 After release the fabric side serves ``IRQ_STATUS``, ``IRQ_ENABLE`` and
 ``ERROR_IRQ`` at once, with PENDING at 0, and the core-side targets as in
 section 7.1. The minimum length of each reset, with both clocks running, is

@@ -537,8 +537,9 @@ the fast corner for hold, with an uncertainty of 0.24 ns for setup and 0.05 ns
 for hold.
 
 Each crossing is a four-phase request and acknowledge with data held stable
-(qualified), or a two-flop synchronizer for a single bit. The crossings are
-listed below.
+(qualified), or a two-flop synchronizer for a single bit. The held data carry
+no reset, so a reset of either domain cannot change a command or a read
+result while the other side may take it. The crossings are listed below.
 
 =================================  ===============  ====================================
 Signals                            Direction        Kind
@@ -549,8 +550,8 @@ x_ack                              core to hclk     ``sync_2ff``, four-phase ack
 x_rdata, x_err                     core to hclk     held stable while x_ack is high
 frame_done_toggle                  core to hclk     ``sync_2ff``, edge gives the interrupt
 error_pending (release 1.1)        core to hclk     ``sync_2ff``, level of ``ERRORS``
-core_rst_n                         to hclk          ``reset_sync``, fabric side sees core reset
-hresetn                            to core          ``reset_sync``, clears core side of crossing
+core_rst_n                         to hclk          ``reset_sync`` and ``sync_2ff`` level
+hresetn                            to core          ``sync_2ff`` level, idles core side of crossing
 =================================  ===============  ====================================
 
 In the constraints each crossing path gets a maximum delay of one core period
@@ -562,14 +563,26 @@ period of the receiving clock, which is at least 7.84 ns.
 12 Resets
 =========
 
-``core_rst_n`` is asserted asynchronously and released through a
-``reset_sync`` on core_clk, so the core leaves reset at the second core_clk
-edge after ``core_rst_n`` rises. ``hresetn`` is released synchronously to hclk
-by the fabric, as AHB requires. It resets the AHB slave directly and is timed
-as an hclk input (recovery and removal), so the slave accepts a transfer in
-the first cycle after release. Each reset also passes through a
-``reset_sync`` into the other domain, which asserts asynchronously and clears
-that side of the crossing. In test mode (``test_mode`` = 1) the reset
+``core_rst_n`` is asserted asynchronously and released through a ``reset_sync``
+on core_clk, so the core leaves reset at the second core_clk edge after
+``core_rst_n`` rises. ``hresetn`` is released synchronously to hclk by the
+fabric, as AHB requires. It resets the AHB slave directly and is timed as an
+hclk input (recovery and removal), so the slave accepts a transfer in the first
+cycle after release. Each reset also reaches the other domain as a level
+through a ``sync_2ff`` without a reset of its own, synchronized on both edges,
+so the level is right after any order of the two resets. There it is data only.
+It returns that side of the crossing to idle, and on the core side it also
+stops the execution of the command in hand, so a command takes effect in full
+or not at all. An asynchronous assertion there would reach the flops that read
+it at different times and could split their state. The slave must still refuse
+a transfer at the first hclk edge after ``core_rst_n`` falls, so it also takes
+``core_rst_n`` through a ``reset_sync``, which asserts at once. One register
+reads that copy for each decision, one refusing a new core-side access with
+ERROR and one completing an acknowledged access with OKAY, and the slave's
+state follows those registers. The frame-done toggle carries no core reset,
+because clearing it would send a false frame-done edge to a running fabric
+side. It is cleared while the core sees the fabric in reset. At power-up both
+resets must be asserted together. In test mode (``test_mode`` = 1) the reset
 synchronizers are bypassed.
 
 The effect of each reset alone is given below. The outcome at the ports is
@@ -591,23 +604,27 @@ hresetn         The fabric side is reset (``IRQ_STATUS`` and ``IRQ_ENABLE`` to 0
 ==============  ======================================================================
 
 Each reset must be held for at least 16 hclk cycles (160 ns), with both
-clocks running. The length covers the slowest chain of work that must finish
-while a reset is held, counted as if no step overlapped.
+clocks running. The length covers the longest chain of work that must finish
+while a reset is held, counted as if no step of a chain overlapped.
 
-======================================================================  =================  ============
-Step while the reset is held                                            Cycles             Time (ns)
-======================================================================  =================  ============
-Crossing synchronizers of both domains lose their stale level           2 hclk + 2 core    35.7
-Four-phase handshake back to idle (pending access ends with ERROR)      2 hclk + 1 core    27.8
-Core pipeline R0 to R9 and request registers loaded with valids low     10 core            78.4
-Sum                                                                                        141.9
-Minimum reset length                                                    16 hclk            160.0
-======================================================================  =================  ============
+============  ==========================================================  ==============  =========
+Reset         Chain while the reset is held                               Cycles          Time (ns)
+============  ==========================================================  ==============  =========
+core_rst_n    Core pipeline R0 to R9 and request registers loaded with    10 core         78.4
+              valids low
+core_rst_n    Fabric side sees the level (fourth edge at worst), ends a   8 hclk          80.0
+              pending access with ERROR, acknowledge synchronizer
+              loses its stale level
+hresetn       Core side sees the level (fourth edge at worst), returns    7 core          54.9
+              the handshake to idle and clears the frame-done toggle,
+              request synchronizer loses its stale level
+Minimum       16 hclk                                                                     160.0
+============  ==========================================================  ==============  =========
 
 The data registers of the span from R0 to R9 need not carry a reset, because
 they are loaded in every cycle and are only used where a valid bit, which is
-reset, marks them. The 18 ns left over covers the unknown phase between the
-two clocks.
+reset, marks them. The margin over the longest chain covers the unknown phase
+between the two clocks.
 
 13 Modes and scan
 =================

@@ -1,6 +1,6 @@
 --- a/rtl/bev_ahb_slave.sv
 +++ b/rtl/bev_ahb_slave.sv
-@@ -32,7 +32,8 @@
+@@ -33,7 +33,8 @@
    input  logic        x_ack,
    input  logic [31:0] x_rdata,
    input  logic        x_err,
@@ -10,7 +10,7 @@
  );
  
    // --------------------------------------------------------------------------
-@@ -41,6 +42,7 @@
+@@ -42,6 +43,7 @@
  
    localparam logic [15:2] ADDR_IRQ_STATUS = 14'h0C02;   // 0x3008
    localparam logic [15:2] ADDR_IRQ_ENABLE = 14'h0C03;   // 0x300C
@@ -18,16 +18,16 @@
  
    typedef enum logic [2:0] {
      READY     = 3'd0,
-@@ -59,6 +61,8 @@
+@@ -61,6 +63,8 @@
    logic         done_prev;
    logic         irq_status;
    logic         irq_enable;
 +  logic         error_sync;
 +  logic         error_enable;
- 
-   // --------------------------------------------------------------------------
-   // Synchronizers
-@@ -78,6 +82,13 @@
+   logic [15:2]  phase_addr;
+   logic         phase_write;
+   logic         ready_reg;
+@@ -86,6 +90,13 @@
      .q     (done_sync)
    );
  
@@ -41,7 +41,7 @@
    // --------------------------------------------------------------------------
    // Address phase
    // --------------------------------------------------------------------------
-@@ -89,13 +100,14 @@
+@@ -97,13 +108,14 @@
  
    assign accept   = hsel & hready & htrans[1] & hreadyout;
    assign is_table = haddr[15:12] < 4'd3;
@@ -58,34 +58,32 @@
          2'b01,
          2'b10:   is_mapped = haddr[5:2] < 4'd12;
          default: is_mapped = 1'b0;
-@@ -221,7 +233,11 @@
+@@ -256,7 +268,11 @@
      if (!hresetn) begin
        hrdata <= '0;
      end else if (state == LOCAL) begin
--      hrdata <= {31'd0, (x_addr == ADDR_IRQ_STATUS) ? irq_status : irq_enable};
-+      if (x_addr == ADDR_ERROR_IRQ) begin
+-      hrdata <= {31'd0, (phase_addr == ADDR_IRQ_STATUS) ? irq_status : irq_enable};
++      if (phase_addr == ADDR_ERROR_IRQ) begin
 +        hrdata <= {30'd0, error_sync, error_enable};
 +      end else begin
-+        hrdata <= {31'd0, (x_addr == ADDR_IRQ_STATUS) ? irq_status : irq_enable};
++        hrdata <= {31'd0, (phase_addr == ADDR_IRQ_STATUS) ? irq_status : irq_enable};
 +      end
-     end else if (state == CORE_REQ && core_rst_fab_n && ack_sync) begin
+     end else if (state == CORE_REQ && ack_sync) begin
        hrdata <= x_rdata;
      end
-@@ -234,27 +250,33 @@
+@@ -269,25 +285,31 @@
    logic done_event;
    logic status_clear;
    logic enable_write;
 +  logic error_enable_write;
  
-   // The core reset clears the toggle, so an edge seen while the core is in
-   // reset is not a frame-done event.
--  assign done_event   = (done_sync ^ done_prev) & core_rst_fab_n;
--  assign status_clear = (state == LOCAL) & x_write & (x_addr == ADDR_IRQ_STATUS) & hwdata[0];
--  assign enable_write = (state == LOCAL) & x_write & (x_addr == ADDR_IRQ_ENABLE);
-+  assign done_event         = (done_sync ^ done_prev) & core_rst_fab_n;
-+  assign status_clear       = (state == LOCAL) & x_write & (x_addr == ADDR_IRQ_STATUS) & hwdata[0];
-+  assign enable_write       = (state == LOCAL) & x_write & (x_addr == ADDR_IRQ_ENABLE);
-+  assign error_enable_write = (state == LOCAL) & x_write & (x_addr == ADDR_ERROR_IRQ);
+-  assign done_event   = done_sync ^ done_prev;
+-  assign status_clear = (state == LOCAL) & phase_write & (phase_addr == ADDR_IRQ_STATUS) & hwdata[0];
+-  assign enable_write = (state == LOCAL) & phase_write & (phase_addr == ADDR_IRQ_ENABLE);
++  assign done_event         = done_sync ^ done_prev;
++  assign status_clear       = (state == LOCAL) & phase_write & (phase_addr == ADDR_IRQ_STATUS) & hwdata[0];
++  assign enable_write       = (state == LOCAL) & phase_write & (phase_addr == ADDR_IRQ_ENABLE);
++  assign error_enable_write = (state == LOCAL) & phase_write & (phase_addr == ADDR_ERROR_IRQ);
  
    // A frame-done event in the cycle of a clearing write wins, so no event is lost.
    always_ff @(posedge hclk or negedge hresetn) begin
@@ -123,7 +121,7 @@
  
    output logic         frame_start,
    output logic         holdoff,
-@@ -372,6 +373,16 @@
+@@ -378,6 +379,16 @@
      end
    end
  
@@ -142,7 +140,7 @@
    // --------------------------------------------------------------------------
 --- a/rtl/hepatica_bev.sv
 +++ b/rtl/hepatica_bev.sv
-@@ -95,6 +95,7 @@
+@@ -109,6 +109,7 @@
    logic [31:0]           x_rdata;
    logic                  x_err;
    logic                  frame_done_toggle;
@@ -150,7 +148,7 @@
  
    logic                  frame_start;
    logic                  holdoff;
-@@ -198,7 +199,8 @@
+@@ -213,7 +214,8 @@
      .x_ack             (x_ack),
      .x_rdata           (x_rdata),
      .x_err             (x_err),
@@ -160,7 +158,7 @@
    );
  
    bev_control u_control (
-@@ -213,6 +215,7 @@
+@@ -228,6 +230,7 @@
      .x_err             (x_err),
      .hrst_core_n       (hrst_core_n),
      .frame_done_toggle (frame_done_toggle),

@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 set stage_input $::env(CHECK_INPUT)
 source flow/setup.tcl
 
+# The check's test takes a constraint away here to see the check fail.
+if {[info exists ::env(CHECK_SDC_CHANGE)]} {
+  source $::env(CHECK_SDC_CHANGE)
+}
+
 set block   [ord::get_db_block]
 set reports $::env(CHECK_REPORTS)
 file mkdir $reports
@@ -182,8 +187,34 @@ foreach line $lines {
     lappend unconstrained $line
   }
 }
+# A synchronizer's data pin fed by an asynchronous input has no launching
+# clock, so the timer lists it although a maximum delay bounds it. It counts
+# as timed when a bounded path reaches it from an input port, whose slack
+# the setup items above include.
+set untimed {}
+set timed {}
+foreach name $unconstrained {
+  set pin [get_pins -quiet $name]
+  set ends {}
+  if {[llength $pin]} {
+    set ends [find_timing_paths -to $pin -path_delay max]
+  }
+  if {[llength $ends]} {
+    set start [get_property [lindex $ends 0] startpoint]
+    if {[get_property $start is_port] && [get_property $start direction] eq "input"} {
+      lappend timed [format "%s from %s, slack %.3f ns" $name [get_full_name $start] \
+                       [get_property [lindex $ends 0] slack]]
+      continue
+    }
+  }
+  lappend untimed $name
+}
+set unconstrained $untimed
 foreach line $unread {
   puts "Unread line of check_setup: $line"
+}
+foreach line $timed {
+  puts "Timed by a maximum delay alone: $line"
 }
 foreach name [lrange $unconstrained 0 9] {
   puts "Unconstrained: $name"

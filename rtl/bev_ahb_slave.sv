@@ -6,6 +6,7 @@ module bev_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        core_rst_fab_n,
+  input  logic        core_rst_level_n,
 
   input  logic        hsel,
   input  logic        hwrite,
@@ -49,7 +50,8 @@ module bev_ahb_slave (
     ERROR_2   = 3'd3,
     CORE_DATA = 3'd4,
     CORE_WAIT = 3'd5,
-    CORE_REQ  = 3'd6
+    CORE_REQ  = 3'd6,
+    CORE_DONE = 3'd7
   } slave_state_t;
 
   slave_state_t state;
@@ -59,6 +61,12 @@ module bev_ahb_slave (
   logic         done_prev;
   logic         irq_status;
   logic         irq_enable;
+  logic [15:2]  phase_addr;
+  logic         phase_write;
+  logic         ready_reg;
+  logic         resp_reg;
+  logic         core_refused;
+  logic         core_done;
 
   // --------------------------------------------------------------------------
   // Synchronizers
@@ -107,55 +115,84 @@ module bev_ahb_slave (
   // Transfer control
   // --------------------------------------------------------------------------
 
-  // hreadyout is high out of reset, so a transfer in the first hclk cycle
-  // after hresetn rises is sampled and served.
+  logic core_target;
+
+  assign core_target = (hsize == 3'd2) & is_mapped & !is_local;
+
+  // The core reset must stop a transfer at the first hclk edge after it
+  // falls, so core_rst_fab_n asserts asynchronously. It is read by one
+  // register for each decision, never by several at once, so a fall near an
+  // edge cannot split them: core_refused answers a new core-side access with
+  // the first cycle of ERROR, and core_done completes an acknowledged access
+  // with OKAY. The state follows those registers, and the synchronized level
+  // core_rst_level_n returns a waiting access to ERROR.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_refused <= 1'b0;
+      core_done    <= 1'b0;
+    end else begin
+      core_refused <= accept & core_target & !core_rst_fab_n;
+      core_done    <= (state == CORE_REQ) & ack_sync & !x_err & core_rst_fab_n;
+    end
+  end
+
+  assign hreadyout = ready_reg | core_done;
+  assign hresp     = resp_reg | core_refused;
+
+  // The register outputs are high out of reset, so a transfer in the first
+  // hclk cycle after hresetn rises is sampled and served.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state     <= READY;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
+      ready_reg <= 1'b1;
+      resp_reg  <= 1'b0;
       x_req     <= 1'b0;
     end else begin
       case (state)
         READY,
-        ERROR_2: begin
-          hresp <= 1'b0;
-          if (accept) begin
-            hreadyout <= 1'b0;
+        ERROR_2,
+        CORE_DONE: begin
+          resp_reg <= 1'b0;
+          if (state == CORE_DONE && !core_done) begin
+            state    <= ERROR_1;
+            resp_reg <= 1'b1;
+          end else if (accept) begin
+            ready_reg <= 1'b0;
             if (hsize != 3'd2 || !is_mapped) begin
-              state <= ERROR_1;
-              hresp <= 1'b1;
+              state    <= ERROR_1;
+              resp_reg <= 1'b1;
             end else if (is_local) begin
               state <= LOCAL;
-            end else if (!core_rst_fab_n) begin
-              state <= ERROR_1;
-              hresp <= 1'b1;
             end else begin
               state <= CORE_DATA;
             end
           end else begin
             state     <= READY;
-            hreadyout <= 1'b1;
+            ready_reg <= 1'b1;
           end
         end
 
         LOCAL: begin
           state     <= READY;
-          hreadyout <= 1'b1;
+          ready_reg <= 1'b1;
         end
 
         ERROR_1: begin
           state     <= ERROR_2;
-          hreadyout <= 1'b1;
+          ready_reg <= 1'b1;
         end
 
         // A new request waits until the acknowledge of the previous one has
         // fallen, because the four-phase handshake must return to idle first.
         CORE_DATA,
         CORE_WAIT: begin
-          if (!core_rst_fab_n) begin
-            state <= ERROR_1;
-            hresp <= 1'b1;
+          if (core_refused) begin
+            state     <= ERROR_2;
+            resp_reg  <= 1'b1;
+            ready_reg <= 1'b1;
+          end else if (!core_rst_level_n) begin
+            state    <= ERROR_1;
+            resp_reg <= 1'b1;
           end else if (!ack_sync) begin
             state <= CORE_REQ;
             x_req <= 1'b1;
@@ -165,26 +202,25 @@ module bev_ahb_slave (
         end
 
         CORE_REQ: begin
-          if (!core_rst_fab_n) begin
-            state <= ERROR_1;
-            hresp <= 1'b1;
-            x_req <= 1'b0;
-          end else if (ack_sync) begin
+          if (ack_sync) begin
             x_req <= 1'b0;
             if (x_err) begin
-              state <= ERROR_1;
-              hresp <= 1'b1;
+              state    <= ERROR_1;
+              resp_reg <= 1'b1;
             end else begin
-              state     <= READY;
-              hreadyout <= 1'b1;
+              state <= CORE_DONE;
             end
+          end else if (!core_rst_level_n) begin
+            state    <= ERROR_1;
+            resp_reg <= 1'b1;
+            x_req    <= 1'b0;
           end
         end
 
         default: begin
           state     <= READY;
-          hreadyout <= 1'b1;
-          hresp     <= 1'b0;
+          ready_reg <= 1'b1;
+          resp_reg  <= 1'b0;
           x_req     <= 1'b0;
         end
       endcase
@@ -192,24 +228,23 @@ module bev_ahb_slave (
   end
 
   // --------------------------------------------------------------------------
-  // Crossing data
+  // Address phase and crossing data
   // --------------------------------------------------------------------------
 
-  // x_req is low whenever a new address phase is sampled, and write data is
-  // taken in the first data-phase cycle, so both are stable while x_req is high.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      x_addr  <= '0;
-      x_write <= 1'b0;
-      x_wdata <= '0;
-    end else begin
-      if (accept) begin
-        x_addr  <= haddr[15:2];
-        x_write <= hwrite;
-      end
-      if (state == CORE_DATA) begin
-        x_wdata <= hwdata;
-      end
+  // The address phase is held for the data phase. The command for the core is
+  // loaded from it in CORE_DATA, with the write data, and x_req rises no
+  // earlier, so the command is stable while x_req is high. hresetn holds the
+  // state in READY, so the command cannot change while the core may still be
+  // loading it, and it carries no reset.
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      phase_addr  <= haddr[15:2];
+      phase_write <= hwrite;
+    end
+    if (state == CORE_DATA) begin
+      x_addr  <= phase_addr;
+      x_write <= phase_write;
+      x_wdata <= hwdata;
     end
   end
 
@@ -221,8 +256,8 @@ module bev_ahb_slave (
     if (!hresetn) begin
       hrdata <= '0;
     end else if (state == LOCAL) begin
-      hrdata <= {31'd0, (x_addr == ADDR_IRQ_STATUS) ? irq_status : irq_enable};
-    end else if (state == CORE_REQ && core_rst_fab_n && ack_sync) begin
+      hrdata <= {31'd0, (phase_addr == ADDR_IRQ_STATUS) ? irq_status : irq_enable};
+    end else if (state == CORE_REQ && ack_sync) begin
       hrdata <= x_rdata;
     end
   end
@@ -235,11 +270,9 @@ module bev_ahb_slave (
   logic status_clear;
   logic enable_write;
 
-  // The core reset clears the toggle, so an edge seen while the core is in
-  // reset is not a frame-done event.
-  assign done_event   = (done_sync ^ done_prev) & core_rst_fab_n;
-  assign status_clear = (state == LOCAL) & x_write & (x_addr == ADDR_IRQ_STATUS) & hwdata[0];
-  assign enable_write = (state == LOCAL) & x_write & (x_addr == ADDR_IRQ_ENABLE);
+  assign done_event   = done_sync ^ done_prev;
+  assign status_clear = (state == LOCAL) & phase_write & (phase_addr == ADDR_IRQ_STATUS) & hwdata[0];
+  assign enable_write = (state == LOCAL) & phase_write & (phase_addr == ADDR_IRQ_ENABLE);
 
   // A frame-done event in the cycle of a clearing write wins, so no event is lost.
   always_ff @(posedge hclk or negedge hresetn) begin

@@ -212,7 +212,7 @@ module bev_control (
   logic seed_write;
   logic errors_write;
 
-  assign executing     = cross_state == X_EXEC;
+  assign executing     = (cross_state == X_EXEC) & hrst_core_n;
   assign start_request = !is_table & (reg_index == REG_CONTROL) & cmd_write & cmd_wdata[0];
   assign table_go      = executing & is_table & in_idle;
   assign config_write  = executing & !is_table & cmd_write & reg_config & in_idle;
@@ -233,19 +233,17 @@ module bev_control (
   // Crossing handshake
   // --------------------------------------------------------------------------
 
-  // hresetn, synchronized here, returns the handshake to idle. A table access
-  // cut by it still completes in the table, and its late tbl_ack is ignored.
+  // hresetn, synchronized here, returns the handshake to idle and stops the
+  // execution of the command in hand. A table access cut by it still
+  // completes in the table, and its late tbl_ack is ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_state <= X_IDLE;
       x_ack       <= 1'b0;
-      x_err       <= 1'b0;
-      x_rdata     <= '0;
       tbl_req     <= 1'b0;
     end else if (!hrst_core_n) begin
       cross_state <= X_IDLE;
       x_ack       <= 1'b0;
-      x_err       <= 1'b0;
       tbl_req     <= 1'b0;
     end else begin
       case (cross_state)
@@ -262,8 +260,6 @@ module bev_control (
           end else begin
             cross_state <= X_ACK;
             x_ack       <= 1'b1;
-            x_err       <= access_error;
-            x_rdata     <= (access_error || cmd_write) ? 32'd0 : reg_rdata;
           end
         end
 
@@ -272,8 +268,6 @@ module bev_control (
           if (tbl_ack) begin
             cross_state <= X_ACK;
             x_ack       <= 1'b1;
-            x_err       <= 1'b0;
-            x_rdata     <= cmd_write ? 32'd0 : tbl_rdata;
           end
         end
 
@@ -284,6 +278,18 @@ module bev_control (
           end
         end
       endcase
+    end
+  end
+
+  // Read data and outcome are loaded with the acknowledge and carry no reset,
+  // so the core reset cannot change them while the fabric side takes them.
+  always_ff @(posedge clk) begin
+    if (executing && !table_go) begin
+      x_err   <= access_error;
+      x_rdata <= (access_error || cmd_write) ? 32'd0 : reg_rdata;
+    end else if (cross_state == X_TABLE && tbl_ack) begin
+      x_err   <= 1'b0;
+      x_rdata <= cmd_write ? 32'd0 : tbl_rdata;
     end
   end
 
@@ -439,12 +445,13 @@ module bev_control (
   // Frame-done event
   // --------------------------------------------------------------------------
 
-  // Cleared while hresetn is asserted, so the fabric side sees no stale edge
-  // when it leaves reset. An event in that time is lost.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_done_toggle <= 1'b0;
-    end else if (!hrst_core_n) begin
+  // The toggle changes only at a frame done, and is cleared while the fabric
+  // is seen in reset, so the fabric side finds no stale edge when it leaves
+  // reset. It carries no core reset, because clearing it there would send a
+  // false frame-done edge to a fabric side that is running. An event while
+  // the fabric is in reset is lost.
+  always_ff @(posedge clk) begin
+    if (!hrst_core_n) begin
       frame_done_toggle <= 1'b0;
     end else if (frame_state == BLANK && blank_done) begin
       frame_done_toggle <= ~frame_done_toggle;

@@ -52,22 +52,26 @@ module bev_remap_table (
     if (!rst_n) begin
       host_pending <= 1'b0;
       host_issued  <= 1'b0;
-      host_write   <= 1'b0;
-      host_word    <= '0;
-      host_high    <= 1'b0;
-      host_wdata   <= '0;
     end else if (tbl_req && !host_pending) begin
       host_pending <= 1'b1;
       host_issued  <= 1'b0;
-      host_write   <= tbl_write;
-      host_word    <= tbl_addr[11:1];
-      host_high    <= tbl_addr[0];
-      host_wdata   <= tbl_wdata;
     end else if (host_write_done || host_read_stage3) begin
       host_pending <= 1'b0;
       host_issued  <= 1'b0;
     end else if (host_issue) begin
       host_issued <= 1'b1;
+    end
+  end
+
+  // The command behind the macro pins carries no reset. A core reset during
+  // an access then drops the enables with the address and data still held,
+  // so it can reach no word but the addressed one.
+  always_ff @(posedge clk) begin
+    if (tbl_req && !host_pending) begin
+      host_write <= tbl_write;
+      host_word  <= tbl_addr[11:1];
+      host_high  <= tbl_addr[0];
+      host_wdata <= tbl_wdata;
     end
   end
 

@@ -71,6 +71,8 @@ module bev_weights_fifo (
   assign outstanding_down = outstanding - 9'd1;
   assign outstanding_full = outstanding >= 9'd256;
 
+  // LATE stands for the count, so it is set in every cycle in which more than
+  // 256 beats are outstanding, as well as at the request that takes it there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
@@ -82,7 +84,7 @@ module bev_weights_fifo (
         2'b01:   outstanding <= outstanding_down;
         default: outstanding <= outstanding;
       endcase
-      err_late <= wr_en && !accept && outstanding_full;
+      err_late <= (outstanding > 9'd256) || (wr_en && !accept && outstanding_full);
       err_none <= drop;
     end
   end

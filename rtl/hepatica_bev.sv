@@ -61,6 +61,7 @@ module hepatica_bev #(
   logic rst_n;
   logic hrst_core_n;
   logic core_rst_fab_n;
+  logic core_rst_level_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -69,13 +70,26 @@ module hepatica_bev #(
     .rst_n_out (rst_n)
   );
 
-  reset_sync u_fabric_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (hrst_core_n)
+  // Each domain sees the other's reset as a level synchronized on both edges,
+  // which it uses as data. These synchronizers carry no reset, so the level
+  // is right after any order of the two resets, since both clocks run while
+  // a reset is held.
+  sync_2ff #(.WIDTH(1), .HAS_RESET(1'b0)) u_fabric_reset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (hrst_core_n)
   );
 
+  sync_2ff #(.WIDTH(1), .HAS_RESET(1'b0)) u_core_reset_level_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_rst_level_n)
+  );
+
+  // The slave must also refuse a transfer at the first hclk edge after the
+  // core reset falls, so it gets an asynchronously asserted copy as well.
   reset_sync u_core_reset_fabric_sync (
     .clk       (hclk),
     .rst_n_in  (core_rst_n),
@@ -178,6 +192,7 @@ module hepatica_bev #(
     .hclk              (hclk),
     .hresetn           (hresetn),
     .core_rst_fab_n    (core_rst_fab_n),
+    .core_rst_level_n  (core_rst_level_n),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),

@@ -85,7 +85,7 @@ reason = "the fabric releases hresetn synchronously to hclk, as AHB-Lite require
 scheme = "reset"
 from   = ["core_rst_n", "hresetn"]
 modes  = ["func"]
-reason = "core_rst_n is released through a reset_sync in each domain, hresetn through one in the core domain"
+reason = "core_rst_n is released through a reset_sync in each domain, and each domain also takes the other's reset as a level through a sync_2ff, used as data"
 
 [[crossing]]
 scheme = "other"

@@ -12,7 +12,7 @@
 
 export DESIGN_NAME   = hepatica_bev
 export LANES         = 4
-# Base: six threads, so that the base's flow runs beside release 1.0's eight
+# Base: six threads, so that the base's flow runs beside another release's
 # on the machine's cores and both repeat exactly.
 export FLOW_THREADS  = 6
 
@@ -123,7 +123,11 @@ export SCAN_ROW_BIN      = 15
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.72
+# Base: 0.68. At 0.72 the rows beside the evidence channels were full, so
+# the repair on global routes legalized its cells far from their nets
+# (RSZ-9917), and the routes then overflowed by 6,820 tracks there. At 0.68
+# the repaired routes keep a free track on every edge.
+export PLACE_DENSITY     = 0.68
 export GPL_TIMING_DRIVEN = 1
 
 # Base: spare clusters, placed after the first global placement on a grid of
