@@ -664,12 +664,12 @@ RELEASE_BASE_FILES  = $(sort $(filter-out /% $(BUILD)/%,$(SYNTH_INPUTS) $(FLOORP
                         flow/scale_spef.tcl flow/finish.tcl flow/gds.py flow/views.tcl flow/write_netlist.tcl \
                         flow/stage_balance.tcl flow/fanout.tcl $(ECO_PATCHES))
 
-RELEASE_COMMIT_1.2  = RELEASE_COMMIT_PENDING
+RELEASE_COMMIT_1.2  = adc3c84
 RELEASE_FILES_1.2   = $(sort $(RELEASE_BASE_FILES) $(G140_OWN) $(G140_PATCHES) signoff/$(G140_NAME).toml \
                         $(addprefix views/1.2/,$(COMMITTED_VIEWS)))
 RELEASE_CHANGED_1.2 = grade140/flow/config.mk
 
-RELEASE_COMMIT_1.3  = RELEASE_COMMIT_PENDING
+RELEASE_COMMIT_1.3  = adc3c84
 RELEASE_FILES_1.3   = $(sort $(RELEASE_BASE_FILES) $(L2_OWN) $(L2_PATCHES) signoff/$(L2_NAME).toml \
                         $(addprefix views/1.3/,$(L2_COMMITTED_VIEWS)))
 RELEASE_CHANGED_1.3 = l2/flow/config.mk
