@@ -24,7 +24,7 @@ UNTIMED = ["route-setup-slow", "route-setup-fast", "route-hold-slow", "route-hol
 # The fabric side's level synchronizer of the core reset is the one data pin
 # that an asynchronous input reaches. Without the maximum delay from that
 # input it is unconstrained, and the check must say so.
-SYNC_PIN = "u_core_reset_fabric_sync.sync_stage1_reg"
+SYNC_PIN = "u_core_reset_level_sync.sync_stage1_reg"
 UNBOUND = "unset_path_exceptions -setup -from [get_ports core_rst_n]\n"
 
 
