@@ -8,11 +8,13 @@ SIM_EXE ?= poppy
 
 # The runs force nets inside the block, which the sign-off bench may not do,
 # so they run on a patched copy of the bench in RACE_DIR. test-race-sim runs
-# them on the RTL from before the mend, where each must fail.
+# them on faulty RTL, where the runs named for each fault must fail: the RTL
+# from before the mend, and each finding of the mend's review put back alone.
 RACE_DIR      ?= $(BUILD)/races
-RACE_TESTS    ?= late_stop xfer_race table_cut
+RACE_TESTS    ?= late_stop xfer_race table_cut release_order done_race queued_write
 RACE_PATCH     = tests/races/bench.patch
-RACE_UNMENDED  = tests/races/unmended.patch
+RACE_FAULTS   ?= unmended:late_stop,xfer_race,table_cut review_c1:release_order \
+                 review_c2:done_race review_c3:queued_write
 RACE_THREADS  ?= 4
 RACE_TIMEOUT  ?= 600
 
@@ -26,9 +28,9 @@ define race_folder
 	$(if $(2),patch -p1 -s --no-backup-if-mismatch -d $(1) < $(2))
 endef
 
-# Each run in folder $(1), its log beside it
+# The runs $(2) in folder $(1), each log beside it
 define race_runs
-	@for test in $(RACE_TESTS); do \
+	@for test in $(2); do \
 	  (cd $(1) && timeout --kill-after=30 $(RACE_TIMEOUT) $(SIM_EXE) sim -f tb/bench.f --top hepatica_bev_tb \
 	     --threads $(RACE_THREADS) --build-threads $(RACE_THREADS) --seed 1 +test=$$test +seed=1) \
 	    > $(1)/$$test.log 2>&1; echo "$$? $$test" >> $(1)/exits.txt; done
@@ -36,7 +38,7 @@ endef
 
 race-sim:
 	$(call race_folder,$(RACE_DIR)/mended,)
-	$(call race_runs,$(RACE_DIR)/mended)
+	$(call race_runs,$(RACE_DIR)/mended,$(RACE_TESTS))
 	@status=0; for test in $(RACE_TESTS); do \
 	  log=$(RACE_DIR)/mended/$$test.log; \
 	  last=$$(grep -v 'warning' $$log | grep -E '^BENCH (PASS|FAIL)' | tail -n 1); \
@@ -45,13 +47,17 @@ race-sim:
 	     ! grep -q "CHECK FAILED" $$log; then echo "race run $$test: pass"; \
 	  else echo "race run $$test: FAIL, see $$log"; status=1; fi; done; exit $$status
 
-test-race-sim:
-	$(call race_folder,$(RACE_DIR)/unmended,$(RACE_UNMENDED))
-	$(call race_runs,$(RACE_DIR)/unmended)
-	@status=0; for test in $(RACE_TESTS); do \
-	  log=$(RACE_DIR)/unmended/$$test.log; \
-	  if ! grep -q "^0 $$test$$" $(RACE_DIR)/unmended/exits.txt && grep -q "CHECK FAILED" $$log && \
+test-race-sim: $(addprefix test-race-sim-,$(foreach fault,$(RACE_FAULTS),$(firstword $(subst :, ,$(fault)))))
+
+$(foreach fault,$(RACE_FAULTS),$(eval race_tests_$(firstword $(subst :, ,$(fault))) = $(subst $(comma), ,$(lastword $(subst :, ,$(fault))))))
+
+test-race-sim-%:
+	$(call race_folder,$(RACE_DIR)/$*,tests/races/$*.patch)
+	$(call race_runs,$(RACE_DIR)/$*,$(race_tests_$*))
+	@status=0; for test in $(race_tests_$*); do \
+	  log=$(RACE_DIR)/$*/$$test.log; \
+	  if ! grep -q "^0 $$test$$" $(RACE_DIR)/$*/exits.txt && grep -q "CHECK FAILED" $$log && \
 	     grep -q "^BENCH FAIL" $$log; then \
-	    echo "race run $$test on the RTL before the mend: fails as it must"; grep -h "CHECK FAILED" $$log | head -n 2; \
-	  else echo "race run $$test on the RTL before the mend: FAIL, it was not caught, see $$log"; status=1; fi; done; \
+	    echo "race run $$test on the $* RTL: fails as it must"; grep -h "CHECK FAILED" $$log | head -n 2; \
+	  else echo "race run $$test on the $* RTL: FAIL, it was not caught, see $$log"; status=1; fi; done; \
 	  exit $$status
