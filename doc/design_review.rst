@@ -532,3 +532,80 @@ pin were found to hold. The findings are listed below.
      - ``make check-commands-1.2`` and ``check-commands-1.3`` in the
        landing check, seen to fail on a changed recipe (``make
        test-check-commands-1.2`` and ``test-check-commands-1.3``)
+
+8 Change review of the reset crossing
+=====================================
+
+The mend of the register handshake, the remap table and LATE was reviewed
+against the requirements in the same way, with the changed RTL run in the
+simulator at many reset points and clock phases. The LATE flag, the read
+data held with the acknowledge, a fabric or core reset alone, both resets
+asserted together, four-state behaviour after power-up and the remap macro
+pins during a core reset were found to hold. The findings are listed below.
+Each was made against the first form of the mend and is fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - Both resets held, ``hresetn`` released first. The fabric side's
+       level of the core reset was set to "running" by ``hresetn``, so for
+       two edges a read crossed into a core still in reset. It ended with
+       ERROR after wait states, and at 15 of 450 release points the core
+       caught the short request on leaving reset and its late acknowledge
+       answered the next read with the wrong register.
+     - serious
+     - The level synchronizers of the other domain's reset carry no reset
+       of their own and follow it through every reset, since both clocks
+       run while a reset is held. The slave's asynchronously asserted copy
+       of the core reset, which it needs to refuse a transfer at once, is
+       cleared by ``core_rst_n`` alone, as before, and read by single
+       registers.
+     - run release_order (``make sp-race-sim``), which fails with the
+       finding put back (``make sp-test-race-sim``)
+   * - C2
+     - A core reset cleared the frame-done toggle, and that edge could reach
+       the fabric side one hclk edge before the synchronized level of the
+       core reset masked it, within both paths' bounds. ``IRQ_STATUS[0]``
+       was then set without a frame (11 of 60 skew points).
+     - serious
+     - The toggle carries no core reset. It changes only at a frame done
+       and is cleared while the core sees the fabric in reset, so a core
+       reset sends no edge. At power-up both resets must be asserted
+       together.
+     - run done_race (``make sp-race-sim``), which fails with the finding
+       put back (``make sp-test-race-sim``)
+   * - C3
+     - A fabric reset during a core-side write with a second write queued:
+       with ``hresetn`` low, ``hreadyout`` is 1, so the queued address phase
+       loaded ``x_addr``, which no longer had a reset, while the core could
+       still take the command. DECAY took FILL's data (38 of 726 points).
+     - serious
+     - The address phase is held in registers of its own. The command for
+       the core is loaded from them in CORE_DATA, with the write data, and
+       ``hresetn`` holds the state in READY.
+     - run queued_write (``make sp-race-sim``), which fails with the
+       finding put back (``make sp-test-race-sim``)
+   * - C4
+     - The specification still described the cross-domain resets as
+       ``reset_sync`` outputs, and the derivation of the minimum reset length
+       had no row for the level synchronizers' latency.
+     - minor
+     - Sections 11 and 12 describe the levels, and the minimum length is
+       derived from the longest chain of each reset (80 ns of 160 ns).
+     - the bench's minimum-length reset runs (``core_reset``,
+       ``fabric_reset``, ``both_resets``)
+   * - C5
+     - The interface gave the core's release from the fabric reset at the
+       second core_clk edge only, where the input delay of ``hresetn`` can
+       make it the third, and a frame-done event in that cycle is lost.
+     - minor
+     - The interface, section 7.2, gives the second or third edge, and
+       loses a frame-done event while the core sees the fabric in reset.
+     - text only
