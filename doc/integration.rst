@@ -17,11 +17,13 @@ frame-store fetch engine, sends BEV cells to the display compositor and
 evidence words to the lane fitter, and is programmed over AHB-Lite. The ports
 and registers are specified in the Hepatica-BEV Interface and the function in
 the Hepatica-BEV Specification. These notes cover what the chip must provide
-and what it receives.
+and what it receives. Sections 1 to 10 give the figures of release 1.4, the
+four-lane block at 127.5 MHz, and sections 11 to 13 what differs for each
+release.
 
 At 4 lanes the block delivers 127.556 M cells/s when the fetch engine keeps
 pace, measured by the testbench over the 24,576 cells of bench run
-``workload`` in the sign-off run of run route-9. The latency from the return
+``workload`` in the sign-off run of run mend-signoff-1. The latency from the return
 beat that holds a cell's last sample to the cell's output is 9 core_clk
 cycles, 70.6 ns, at every cell of every bench run.
 
@@ -61,53 +63,53 @@ All ports in scan shift            25% of 40 ns        25% of 40 ns
 =================================  ==================  ======================
 
 The clock trees are built inside the block from ``core_clk`` and ``hclk``.
-Their insertion delay from the clock pin, measured on the routed block of run
-route-9 with parasitics scaled to each corner's RC, is given in the following
-table. The chip's tree can balance its other sinks to the mean figures.
+Their insertion delay from the clock pin, measured on release 1.4's routed
+block (run mend-1, ``make sp-figures``) with parasitics scaled to each
+corner's RC, is given in the following table. The chip's tree can balance its other sinks to the mean figures.
 
 ========  ================  =====  ======================  ======================
 Clock     Sinks             Count  Slow, min/mean/max, ns  Fast, min/mean/max, ns
 ========  ================  =====  ======================  ======================
-core_clk  registers         14667  1.843 / 1.940 / 2.213   0.812 / 0.850 / 1.026
-core_clk  SRAM clock pins      14  1.883 / 1.924 / 1.985   0.822 / 0.845 / 0.891
-hclk      registers            95  0.547 / 0.549 / 0.551   0.224 / 0.227 / 0.229
+core_clk  registers         14668  1.901 / 2.003 / 2.251   0.813 / 0.856 / 1.027
+core_clk  SRAM clock pins      14  1.843 / 1.956 / 2.006   0.786 / 0.834 / 0.858
+hclk      registers           117  0.485 / 0.488 / 0.492   0.204 / 0.207 / 0.209
 ========  ================  =====  ======================  ======================
 
-The skew over the core_clk registers is 0.370 ns at the slow corner and
-0.214 ns at the fast one, and over the hclk registers 0.004 and 0.005 ns. The
+The skew over the core_clk registers is 0.350 ns at the slow corner and
+0.214 ns at the fast one, and over the hclk registers 0.007 and 0.005 ns. The
 port budgets above are taken from the clock's arrival at the registers, at
 its mean, so the chip's clock at the block's pins must arrive the mean
 insertion delay ahead of the chip's own registers for the budgets to hold.
 
-The slack left at each interface in run route-9 is given below for the
+The slack left at each interface in the same run is given below for the
 functional mode, at the slow corner (setup) and the fast corner (hold). Each
 figure is the worst of the group's ports.
 
 ===================  =======  =====  =======  =========  ========  ================
 Interface            Dir      Ports  Budget   Setup, ns  Hold, ns  Worst port
 ===================  =======  =====  =======  =========  ========  ================
-Fetch request ready  in           1  3.1 ns   0.865      0.307     ``fe_req_ready``
-Fetch request        out        193  3.1 ns   2.993      0.106     ``fe_req_data``
-Fetch return         in         961  3.1 ns   0.793      0.123     ``fe_ret_valid``
-BEV stream           out         33  3.5 ns   2.621      0.285     ``bev_data``
-Evidence             out         76  3.5 ns   3.029      0.127     ``ev_data``
-AHB                  in          63  5.0 ns   2.205      0.179     ``haddr[8]``
-AHB                  out         34  5.0 ns   3.521      0.201     ``hrdata``
-``irq``              out          1  5.0 ns   3.898      0.213     ``irq``
-``hresetn``          in           1  5.0 ns   0.853      0.336     ``hresetn``
-Scan, core_clk       in          16  1.96 ns  3.579      0.158     ``scan_in``
-Scan, core_clk       out         16  1.96 ns  2.617      0.268     ``scan_out``
-Scan, hclk           in, out      2  2.5 ns   5.330      0.510     ``scan_in[16]``
+Fetch request ready  in           1  3.1 ns   1.088      0.270     ``fe_req_ready``
+Fetch request        out        193  3.1 ns   3.012      0.120     ``fe_req_valid``
+Fetch return         in         961  3.1 ns   0.892      0.116     ``fe_ret_valid``
+BEV stream           out         33  3.5 ns   1.551      0.269     ``bev_data``
+Evidence             out         76  3.5 ns   3.045      0.093     ``ev_data``
+AHB                  in          63  5.0 ns   2.401      0.151     ``haddr[8]``
+AHB                  out         34  5.0 ns   3.859      0.174     ``hrdata``
+``irq``              out          1  5.0 ns   4.089      0.166     ``irq``
+``hresetn``          in           1  5.0 ns   0.866      0.306     ``hresetn``
+Scan, core_clk       in          16  1.96 ns  3.212      0.088     ``scan_in``
+Scan, core_clk       out         16  1.96 ns  2.807      0.137     ``scan_out``
+Scan, hclk           in, out      2  2.5 ns   4.800      0.604     ``scan_in[16]``
 ===================  =======  =====  =======  =========  ========  ================
 
 In scan shift every port has a budget of 10 ns of the 40 ns period, and the
-setup slack is at least 25.9 ns at every interface. Hold in shift is that of
+setup slack is at least 26.2 ns at every interface. Hold in shift is that of
 the functional mode, since the clock edges are the same. ``core_rst_n`` has no
 budget and is bounded by a maximum delay of one core_clk period to every
-reset pin. That bound leaves 4.161 ns in the functional mode and 0.289 ns in
+reset pin and to the fabric side's level synchronizer. That bound leaves 5.123 ns in the functional mode and 2.941 ns in
 scan shift at the slow corner, where the reset reaches every flop directly
 through the bypass. ``scan_en`` and ``test_mode`` are held constant in each
-mode. The figures are written by ``make figures``.
+mode. The figures are written by ``make sp-figures``.
 
 3 Fetch engine
 ==============
@@ -131,8 +133,8 @@ one beat a cycle during a frame, which is 192 request bits and 960 return bits
 a cycle (122 Gbit/s of returns).
 
 Outside the contract the block behaves as follows. A return with no beat
-outstanding is dropped and sets ``ERRORS.NONE_OUTSTANDING``. A return later
-than 256 cycles sets ``ERRORS.LATE``, and the outputs from that beat on are
+outstanding is dropped and sets ``ERRORS.NONE_OUTSTANDING``. More than 256
+beats outstanding set ``ERRORS.LATE``, and the outputs from a late beat on are
 undefined until the next core reset. Returns out of order cannot be detected
 and give wrong cells. Returns during a core reset and in the 256 core_clk
 cycles after it are dropped without an error.
@@ -156,9 +158,10 @@ cells.
 The lane fitter receives 2048 evidence words a frame, each with
 ``ev_valid``, the logical row ``ev_row`` (0 to 63), the word column ``ev_col``
 (0 to 31) and 8 cells of 8 bits in ``ev_data``. Rows arrive in order 0 to 63,
-and columns in order 0 to 31 within a row. Row r leaves while the BEV rows of
-band r + 1 pass through the block, and the last row of the frame and the rows
-beyond a short frame leave in the flush after the last BEV cell. All 2048 words
+and columns in order 0 to 31 within a row. Row r leaves after the last BEV
+cell of band r and before the last BEV cell of band r + 1, and the last row of
+the frame and the rows beyond a short frame leave in the flush after the last
+BEV cell. All 2048 words
 have left before ``irq`` is raised for the frame. At most one word leaves in a
 cycle, and there is no backpressure.
 
@@ -218,23 +221,19 @@ With ``test_mode`` high the reset synchronizers are bypassed, so both resets
 act directly from the ports. The memories are not written while ``scan_en`` is
 high. The scan ports are on the south edge. Every scan flop of the routed
 netlist is on a chain, the 327 register copies that the layout adds for
-fanout included. The chains are listed below (run route-9).
+fanout included, and the 296 spare flops are on none. The chains are listed
+below (release 1.4, run mend-1).
 
 ===========  =========  ============  =================================
 Chains       Clock      Flops each    Ends
 ===========  =========  ============  =================================
 0 to 15      core_clk   916 or 917    ``scan_in[0..15]``,
                                       ``scan_out[0..15]``
-16           hclk       95            ``scan_in[16]``, ``scan_out[16]``
+16           hclk       117           ``scan_in[16]``, ``scan_out[16]``
 ===========  =========  ============  =================================
 
 A full load takes 917 shift cycles. No chain is inverted, and no chain ends
 on the first stage of a synchronizer.
-
-In release 1.1 the ECO adds four scan flops. ``error_pending`` joins core
-chain 12, which then holds 917 flops, and the two stages of ``u_error_sync``
-and ``error_enable`` join the hclk chain, which then holds 98. A full load
-still takes 917 shift cycles.
 
 8 Supplies
 ==========
@@ -251,9 +250,9 @@ budgeted at the chip level.
 9 Hand-off views
 ================
 
-The views below are produced by ``make views`` from the routed database, in
-``build/hepatica_bev/views``. The abstract, the two timing models and the
-constraints of both modes are also committed in ``views/``, and the sign-off
+The views below are produced by ``make sp-views`` from release 1.4's routed
+database, in ``build/hepatica_bev_spares/views``. The abstract, the two timing
+models and the constraints of both modes are also committed in ``views/1.4``, and the sign-off
 run holds each committed view equal to the one it has just built. Each
 Liberty model is written in a session that loads only its own corner, with
 the parasitics scaled to that corner's RC and without the driving cell that
@@ -282,70 +281,53 @@ View                             Content
 ``hepatica_bev_fanout.rpt``      sinks of the span registers, widest first
 ===============================  ============================================================
 
-The views of release 1.1 are produced by ``make eco-views`` in
-``build/hepatica_bev_eco1/views`` and committed in ``views/1.1``, with the
-same names, and sign-off holds them equal to the rebuilt ones in the same
-way. The abstract is byte for byte that of release 1.0, since the ECO keeps
-ports, pins and outline. The timing models and the constraints differ only in
-their figures and in the register that the port budgets refer to, because the
-new clock sinks move the mean clock arrival. A chip that takes release 1.1
-must take all of its views together.
-
 The models leave out path exceptions that name a ``-through`` or ``-to``
 point, so they may be slightly tighter than the block. The constraints name a
 register clock pin of this layout as the reference of the port budgets, so
 they belong to this database only.
 
-The stage-balance report of run route-9 is summarized below, at the slow
+The stage-balance report of release 1.4 (run mend-1) is summarized below, at the slow
 corner with routed parasitics. The spread is held to 1.96 ns, 25% of the
 period.
 
 =====  ========  =====  =========
 Stage  Ends at   Flops  Delay, ns
 =====  ========  =====  =========
-S1     R1         1104  4.086
-S2     R2          480  4.417
-S3     R3          552  3.935
-S4     R4          528  4.419
-S5     R5          864  4.682
-S6     R6          240  4.801
-S7     R7          276  3.958
-S8     R8          120  4.010
-S9     R9           30  4.821
+S1     R1         1104  4.139
+S2     R2          480  4.326
+S3     R3          552  3.917
+S4     R4          528  3.848
+S5     R5          864  4.401
+S6     R6          240  4.725
+S7     R7          276  3.640
+S8     R8          120  3.963
+S9     R9           30  4.731
 =====  ========  =====  =========
 
-The spread is 0.885 ns and the longest stage 4.821 ns. The fanout report of
+The spread is 1.091 ns and the longest stage 4.731 ns. The fanout report of
 the same run counts 6,524 registers in the span from R0 to R9, 327 of them
-copies, against a limit of 32 sinks each. The widest are listed below.
-
-====================================================  ===========  =====
-Registers                                             Count        Sinks
-====================================================  ===========  =====
-``u_weights.head`` copies and ``u_reduce.bev_sof``    7            25
-``u_weights.head`` and ``u_reduce.bev_valid`` copies  13           24
-All others                                            6,504        23 or fewer
-====================================================  ===========  =====
+copies, against a limit of 32 sinks each, and the widest drive 24.
 
 10 Metal fill
 =============
 
-The block carries no metal or active fill. Every layer but GatPoly is below
-the kit's minimum density, so the chip's fill step must fill over the block
-and bring each layer from Activ to TopMetal2 up to its minimum, with Metal2
-to Metal5 needing about twice their present metal. The
-densities of the routed block (run density-2) and the minimum of each layer
-are given below.
+The block carries no metal or active fill. Every metal layer is below the
+kit's minimum density, so the chip's fill step must fill over the block and
+bring each metal layer up to its minimum, with Metal2 to Metal5 needing about
+twice their present metal. The decoupling cells keep Activ just above its
+minimum. The densities of release 1.4's routed block (run density-6) and the
+minimum of each layer are given below.
 
 ==========  =========  =========
 Layer       Density    Minimum
 ==========  =========  =========
-Activ       33.95%     35%
-GatPoly     19.60%     15%
-Metal1      30.46%     35%
-Metal2      17.54%     35%
-Metal3      22.13%     35%
-Metal4      19.46%     35%
-Metal5      13.55%     35%
+Activ       35.51%     35%
+GatPoly     19.72%     15%
+Metal1      34.39%     35%
+Metal2      17.64%     35%
+Metal3      22.16%     35%
+Metal4      19.45%     35%
+Metal5      13.43%     35%
 TopMetal1   9.76%      25%
 TopMetal2   9.84%      25%
 ==========  =========  =========
@@ -353,27 +335,26 @@ TopMetal2   9.84%      25%
 The fill adds wire capacitance that the block's timing and views do not
 include. Floating fill at these densities commonly adds 10% to 15% to the
 capacitance of signal wires. This is an estimate, not a figure of the kit's
-fill. The routed block of run route-9 was timed with the wire capacitance
-raised by 10% and by 15% on top of each corner's RC (``make fill-exposure``),
-with the results below.
+fill. Release 1.4's routed block was timed with the wire capacitance raised by
+10% and by 15% on top of each corner's RC (run mend-1, ``make
+sp-fill-exposure``), with the results below.
 
 ======  ========  ==================  =================
 Corner  Case      Setup, ns           Hold, ns
 ======  ========  ==================  =================
-slow    no fill   0.603               0.309
-slow    +10%      0.206               0.295
-slow    +15%      0.008               0.288
-fast    no fill   2.034               0.059
-fast    +10%      2.020               0.050
-fast    +15%      2.013               0.046
+slow    no fill   0.401               0.291
+slow    +10%      0.282               0.287
+slow    +15%      0.224               0.285
+fast    no fill   2.076               0.088
+fast    +10%      2.057               0.089
+fast    +15%      2.048               0.090
 ======  ========  ==================  =================
 
 The slack covers the estimate at both corners, because the routed ECO stage
 repairs the paths that fail at the slow corner with 15% more wire
-capacitance. The worst setup path with fill runs from ``u_evidence.row_phys``
-to the evidence queue registers, where the margin shrinks by 0.60 ns at
-+15%, so fill denser than estimated over the evidence column can take the
-block below zero. The chip's fill step should keep its shapes at the kit's
+capacitance. The worst setup path with fill runs inside the gain estimator,
+from ``first_pair_q`` to the overlap sums, where the margin shrinks by
+0.18 ns at +15%. The chip's fill step should keep its shapes at the kit's
 minimum density over the block, and the block should be timed again with the
 chip's extracted fill.
 
@@ -381,10 +362,10 @@ chip's extracted fill.
 =================================
 
 Release 1.2 is the function of release 1.1 with core_clk at 7.14 ns
-(140.06 MHz). Its ports, pin positions and outline are those of releases 1.0
-and 1.1 (``make g140-check-lef`` holds its abstract's outline and 1,404 pins
-equal to release 1.1's), so a chip takes it in place of release 1.1 without
-changing its floorplan. What the chip changes to take the grade:
+(140.06 MHz). Its ports, pin positions and outline are those of release 1.4
+(``make g140-check-lef`` holds its abstract's outline and 1,404 pins equal to
+``views/hepatica_bev.lef``), so a chip takes it in place of release 1.4
+without changing its floorplan. What the chip changes to take the grade:
 
 * **Clock.** core_clk runs at up to 140 MHz (7.14 ns), with the same
   uncertainty and OCV as before; hclk stays at 100 MHz and scan shift at
@@ -397,30 +378,27 @@ changing its floorplan. What the chip changes to take the grade:
   of release 1.0 and rebuilt by ``make g140-views`` in
   ``build/hepatica_bev_140/views``: abstract LEF, Liberty at the slow and fast
   corners, and the SDC of both modes. The abstract's outline and pins equal
-  release 1.1's; its antenna figures differ, since the block was routed again.
+  release 1.4's; its antenna figures differ, since the block is routed apart.
   The models and constraints belong to the grade's database only, and the
   views of one release must not be mixed with those of another. The routed
-  netlist has new scan chains: 16 core_clk chains of 916 or 917 flops and the
-  hclk chain of 98, on the same scan ports.
+  netlist has its own scan chains: 16 core_clk chains of 916 or 917 flops and
+  the hclk chain of 117, on the same scan ports.
 * **Throughput and latency.** 140.06 M cells/s at 4 lanes when the fetch
   engine keeps pace, and 9 cycles, 64.3 ns, from the return beat with a
   cell's last sample to its output. A frame of 768 x 1024 cells is active for
   5.62 ms, so the fetch engine must sustain the higher request rate for that
   time.
-* **Power and IR.** At the workload and the typical corner the grade takes
-  104.99 mW (22.1 mW of it in the clock tree), against 96.46 mW for release
-  1.1, and its static drop is 0.15% of the supply on the worst rail, fed over
-  every TopMetal2 strap (run g140-2). The grid and the supply pins are those
-  of release 1.0, so the chip's straps land on the same TopMetal2 straps; the
-  chip's supply must carry about 9% more current at 140 MHz.
-* **Metal fill.** The grade's routed block keeps +0.119 ns of setup at the
-  slow corner with 10% more wire capacitance and +0.066 ns with 15% (run
-  g140-2, ``make g140-fill-exposure``); the worst path with fill is in the
-  gain estimator. The densities are those of a block without fill, as in
-  section 10: every layer from Activ to TopMetal2 but GatPoly lies below its
-  minimum (Metal5 13.39% against 35%, TopMetal2 9.84% against 25%, run
-  density-3, ``make g140-density``), so the chip's fill step must fill over
-  the grade as over release 1.0.
+* **Power and IR.** The grade's static drop is 0.12% of the supply on VDD and
+  0.09% on VSS, fed over the supply pin shapes on TopMetal2 (run
+  mend-signoff-1); before the mend it took 104.99 mW at the workload and the
+  typical corner (run g140-2). The grid and the supply pins are those of
+  release 1.4, so the chip's straps land on the same TopMetal2 straps.
+* **Metal fill.** The grade's routed block keeps +0.163 ns of setup at the
+  slow corner with 10% more wire capacitance and +0.105 ns with 15% (run
+  mend-1, ``make g140-fill-exposure``); the worst path with fill runs into the
+  evidence queue. The block carries no fill, and every metal layer lies below
+  its minimum density (run density-3, the grade's layout before the mend), so
+  the chip's fill step must fill over the grade as over release 1.4.
 
 12 Release 1.3: the two-lane derivative
 =======================================
@@ -428,7 +406,7 @@ changing its floorplan. What the chip changes to take the grade:
 Release 1.3 is the macro ``hepatica_bev_l2``: the function of release 1.1 at
 two lanes, at 127.5 MHz, in an outline of its own. It is a block of its own,
 not a replacement view of ``hepatica_bev``, and its views never mix with
-those of releases 1.0 to 1.2. What a chip changes to take it:
+those of releases 1.2 and 1.4. What a chip changes to take it:
 
 * **Ports.** ``fe_req_data`` is 96 bits (4 requests) and ``fe_ret_data`` 480
   bits (4 quads); every other port, the scan ports included, is that of
@@ -448,21 +426,21 @@ those of releases 1.0 to 1.2. What a chip changes to take it:
   4.33 ms of the 16.67 ms frame for the blanking work. ``bev_valid`` is high
   in every second cycle of a frame. Each cell leaves 9 cycles (70.6 ns) after
   the return beat with its last sample, its second beat.
-* **Power and IR.** At the workload and the typical corner the derivative
-  takes 73.86 mW (17.03 mW of it in the clock tree, run l2-signoff-1),
-  against 96.46 mW for release 1.1, and its static drop is 0.11% of the
-  supply on the worst rail, fed over every TopMetal2 strap. The grid is release 1.0's plan
+* **Power and IR.** Before the mend the derivative took 73.86 mW at the
+  workload and the typical corner, with a static drop of 0.11% of the supply
+  on the worst rail (run l2-signoff-1). The figures of the mended layout come
+  with its sign-off run, which has not ended. The grid is release 1.0's plan
   on the new outline, with the supply pins on the TopMetal2 straps, so the
-  chip's straps land on them as before.
-* **Metal fill.** The routed block keeps +0.440 ns of setup at the slow
-  corner with 15% more wire capacitance (run l2-route-3,
-  ``make l2-fill-exposure``); the worst path with fill runs from the evidence
-  base column into the address of evidence macro 0. Like the other releases
-  the block carries no fill, and every layer from Activ to TopMetal2 but
-  GatPoly lies below its minimum density (run density-4), so the chip's fill
-  step must fill over it.
+  chip's straps land on them.
+* **Metal fill.** The routed block keeps +0.669 ns of setup at the slow
+  corner with 15% more wire capacitance (run mend-1, ``make
+  l2-fill-exposure``); the worst path with fill runs from the frame start to
+  the row count of the control unit. Like the other releases the block carries
+  no fill, and every metal layer lies below its minimum density (run
+  density-4, the derivative's layout before the mend), so the chip's fill step
+  must fill over it.
 * **Scan.** The routed netlist has 16 core_clk chains of 692 or 693 flops and
-  the hclk chain of 98, on the same 17 scan ports.
+  the hclk chain of 117, on the same 17 scan ports.
 
 13 Release 1.4: the spare-cell base
 ===================================
@@ -470,73 +448,64 @@ those of releases 1.0 to 1.2. What a chip changes to take it:
 13.1 Taking the base
 --------------------
 
-Release 1.4 is the function of release 1.1 laid out again from synthesis at
+Release 1.4 is the function of release 1.1 laid out from synthesis at
 127.5 MHz, with spare cells in the rows for later fixes in the metal and via
 layers alone (Hepatica-BEV Specification, section 23). A chip takes it in
-place of release 1.1 and changes nothing in its floorplan. The macro is
-``hepatica_bev`` with release 1.0's outline of 2467.20 x 1905.12 um and its
-1,404 pins at the same positions (``make sp-check-lef`` holds the abstract's
-outline and pins equal to release 1.1's), so it is placed as before. What the
-chip changes to take the base:
+place of the withdrawn releases 1.0 and 1.1 and changes nothing in its
+floorplan. The macro is ``hepatica_bev`` with release 1.0's outline of
+2467.20 x 1905.12 um and its 1,404 pins at the same positions (``make
+sp-check-lef`` holds the abstract's outline and pins equal to
+``views/hepatica_bev.lef``), so it is placed as before. What the chip changes
+to take the base:
 
-* **Views.** The chip takes ``views/1.4`` in place of ``views/1.1``: the
-  abstract LEF, the Liberty models at the slow and fast corners and the SDC
-  of both modes, with the names of release 1.0. The GDS, the netlist and the
-  SPEF are built by ``make sp-views`` in ``build/hepatica_bev_spares/views``,
-  and sign-off holds each committed view equal to the rebuilt one. The
-  abstract's antenna figures differ from release 1.1's, since the block was
-  routed again. The models and constraints belong to the base's database
-  only, and the views of one release must not be mixed with those of
+* **Views.** The chip takes ``views/1.4``: the abstract LEF, the Liberty
+  models at the slow and fast corners and the SDC of both modes. The GDS, the
+  netlist and the SPEF are built by ``make sp-views`` in
+  ``build/hepatica_bev_spares/views``, and sign-off holds each committed view
+  equal to the rebuilt one. The models and constraints belong to the base's
+  database only, and the views of one release must not be mixed with those of
   another. The routed netlist holds the spare cells and their tie nets. The
   decoupling and fill cells have no signal pins and are in the GDS only.
   ``views/1.4`` also holds the spare table ``hepatica_bev_spares.tsv``, from
   which a later fix works (section 13.2).
-* **Clocks, function and throughput.** Unchanged from release 1.1: core_clk
-  at 7.84 ns, hclk at 10 ns, scan shift at 25 MHz and the port budgets of
-  section 2. The RTL is release 1.1's, so the registers, the throughput and
-  the latency are those of release 1.1.
-* **Scan.** The routed netlist has new chains on the same 17 scan ports:
-  16 core_clk chains of 916 or 917 flops and the hclk chain of 98, 14,766
-  flops in all. The 296 spare flops are on no chain, with their clock, data,
-  scan-enable and scan inputs tied low and their reset tied high. A full load
-  takes 917 shift cycles, as before.
-* **Decoupling.** The block carries 42,365 decoupling cells (488,651 um2) on
+* **Clocks, function and throughput.** Those of release 1.1: core_clk at
+  7.84 ns, hclk at 10 ns, scan shift at 25 MHz and the port budgets of
+  section 2. With ``ERROR_IRQ`` at its reset value the block behaves at the
+  ports as release 1.0.
+* **Scan.** 16 core_clk chains of 916 or 917 flops and the hclk chain of 117,
+  14,785 flops in all, on the same 17 scan ports. The 296 spare flops are on
+  no chain, with their clock, data, scan-enable and scan inputs tied low and
+  their reset tied high. A full load takes 917 shift cycles.
+* **Decoupling.** The block carries 43,189 decoupling cells (492,655 um2) on
   VDD, about 1.4 nF by an estimate from their devices' gate area, inserted
   before detailed routing. The chip's supply analysis can count them.
-* **Power and IR.** At the workload and the typical corner the base takes
-  96.72 mW (20.50 mW of it in the clock tree, run sp-signoff-1), against
-  96.46 mW for release 1.1, since the spares switch nothing. Its static drop
-  is 0.20% of the supply on VDD and 0.08% on VSS, fed over the supply pin
-  shapes on TopMetal2. The worst VDD node lies on the west edge at (32,
-  1111) um, where a clock leaf buffer stands among the fetch port's input
-  buffers, and the average drop, 0.32 mV, equals release 1.0's. The grid and
-  the supply pins are release 1.0's, so the chip's straps land on the same
-  TopMetal2 straps.
-* **Metal fill.** Like the other releases the block carries no metal or
-  active fill, so the chip's fill step must fill over it. Every metal layer
-  from Metal1 to TopMetal2 lies below the kit's minimum density (Metal5
-  13.45% against 35%, TopMetal2 9.84% against 25%, run density-5), while
-  the decoupling cells raise Activ to 35.52%, above its minimum.
+* **Power and IR.** The base's static drop is 0.22% of the supply on VDD and
+  0.08% on VSS, fed over the supply pin shapes on TopMetal2 (run
+  mend-signoff-1); before the mend it took 96.72 mW at the workload and the
+  typical corner (run sp-signoff-1). The grid and the supply pins are
+  release 1.0's, so the chip's straps land on the same TopMetal2 straps.
+* **Metal fill.** The block carries no metal or active fill, so the chip's
+  fill step must fill over it. Every metal layer from Metal1 to TopMetal2
+  lies below the kit's minimum density (Metal5 13.43% against 35%, TopMetal2
+  9.84% against 25%, run density-6), while the decoupling cells keep Activ at
+  35.51%, above its minimum.
 
-The timing of the base's first layout is given below (sign-off timing of run
-sp-probe-1, fill exposure of run sp-route-1 by ``make sp-fill-exposure``).
+The timing of the base by the flow's extraction is given below (route check
+and ``make sp-fill-exposure`` of run mend-1). The sign-off command's slack
+check passed on the same layout in run mend-signoff-1.
 
 ====================================  ==========
 Figure                                Base
 ====================================  ==========
-Setup, functional mode, slow corner   +0.332 ns
-Setup, scan shift, slow corner        +3.057 ns
-Hold, fast corner                     +0.092 ns
-Clock skew at the registers, slow     0.213 ns
-Setup with 10% more wire C, slow      +0.159 ns
-Setup with 15% more wire C, slow      +0.090 ns
+Setup, slow corner                    +0.403 ns
+Hold, fast corner                     +0.087 ns
+Setup with 10% more wire C, slow      +0.282 ns
+Setup with 15% more wire C, slow      +0.224 ns
 ====================================  ==========
 
-The worst functional path runs from the weights FIFO's dual-port SRAM into
-the copies of the head register, not from the evidence row update as in
-release 1.0. The chip balances its clock tree to the base's own insertion
-delays, which ``make sp-figures`` writes with the port slacks, not to those
-of release 1.1.
+The worst path with 15% more wire capacitance runs inside the gain
+estimator. The chip balances its clock tree to the base's own insertion
+delays of section 2.
 
 13.2 Metal-only fixes
 ---------------------

@@ -1316,18 +1316,18 @@ Spare cells                none                         148 clusters of 21 cells
                                                         45,113 um2
 Sinks of a leaf or buffer  up to 8                      up to 7 on every clock leaf,
                                                         reset and scan-enable net
-Decoupling cells           none                         42,365 cells, 488,651 um2
+Decoupling cells           none                         43,189 cells, 492,655 um2
 Core reset synchronizer    placed with the logic        placed by query between its pin
                                                         and its registers
-Scan                       17 chains of 916 or 917      the same, with 296 spare flops
-                           flops and 98                 on no chain
+Scan                       17 chains of 916 or 917      16 of 916 or 917 and the hclk
+                           flops and 98                 chain of 117, with 296 spare
+                                                        flops on no chain
 =========================  ===========================  ================================
 
-Synthesis of the base's own source with release 1.0's settings gave 96,303
-cells, 2,868,126 um2 by synthesis's own count (run sp-synth-1). At the
-floorplan the cells take 1,647,000 um2 with the scan flops counted at their
-scan twin's area, and with the 1,389,005 um2 of macros they fill 65.91% of
-the fixed core of 4,606,406 um2, against release 1.0's 65.95%. The plan
+Synthesis of the base's own source with release 1.0's settings gives 96,412
+cells, 2,868,640 um2 by synthesis's own count (run mend-1). With the scan
+flops counted at their scan twin's area and the 1,389,005 um2 of macros they
+fill 65.93% of the fixed core of 4,606,406 um2, against release 1.0's 65.95%. The plan
 expected a figure slightly above release 1.0's, since the base carries the
 registers and decode of change 1.1. Synthesis of the patched RTL found a
 slightly smaller netlist, and the base starts 0.04 points below release 1.0.
@@ -1434,21 +1434,21 @@ logic around them, and are then legalized with it.
 
 The spare check (``make sp-check-spares``) holds the placed block, before the
 clock tree, and the routed block to the rules below. The figures are those
-of the routed block of run sp-route-1.
+of the routed block of run mend-1.
 
 ===========  ================================================  ===================================
 Item         Rule                                              Routed block
 ===========  ================================================  ===================================
 Clusters     every cluster whole, its 21 cells present, of     148 whole of 148
              the right masters and placed
-Distance     every design cell within 150 um along x and y     largest 122.7 um
+Distance     every design cell within 150 um along x and y     largest 118.8 um
              of a whole cluster's centre
 Tie-off      every spare input on a tie cell of its own        5,032 inputs low and 296 high by
              cluster and level, at most 8 inputs a tie cell,   888 tie cells, at most 7 inputs
              every spare output open                           each
 Isolation    no net joins a spare pin and a design pin         none
-Free loads   every clock leaf (routed block only), reset net   2,807 clock leaves, 2,903 reset
-             and scan-enable net at 7 sinks or fewer           and 3,246 scan-enable nets, all
+Free loads   every clock leaf (routed block only), reset net   2,239 clock leaves, 2,875 reset
+             and scan-enable net at 7 sinks or fewer           and 2,909 scan-enable nets, all
 ===========  ================================================  ===================================
 
 The largest distance from a design cell to a whole cluster's centre, along
@@ -1457,18 +1457,18 @@ x and y, is given below for each unit.
 =====================  ============  ====================================
 Unit                   Largest, um   Farthest cell
 =====================  ============  ====================================
-``top``                122.7         a repair buffer
-``u_evidence``         122.7         a tie cell of evidence macro 3
-``u_remap``            95.2
-``u_ahb``              85.5
-``u_addr_gen``         85.3
-``u_lane_filter``      78.5
-``u_control``          77.4
-``u_weights``          76.2
-``lane[0..3]``         75.2 to 76.3
+``top``                118.8         a repair buffer
+``u_evidence``         114.5         a tie cell of evidence macro 0
+``u_lane_filter``      109.1
+``u_remap``            97.4
+``u_addr_gen``         88.9
+``u_ahb``              84.8
+``u_control``          81.2
+``u_weights``          76.0
+``lane[0..3]``         75.2 to 76.9
 ``u_gain``             75.3
-``u_ego``              74.8
 ``u_reduce``           74.7
+``u_ego``              74.5
 =====================  ============  ====================================
 
 Release 1.0's routed block fails the check. It has no clusters, and 691 of
@@ -1550,13 +1550,13 @@ Cell                Gate                                   Gate area  Capacitanc
 ``sg13g2_decap_4``  half the gate of ``sg13g2_decap_8``    1.42 um2   18 fF        2.5 fF/um2
 ==================  =====================================  =========  ===========  =============
 
-The insertion placed 42,365 decaps in 488,651 um2, 51.0% of the free row area
-of about 958,000 um2 (run sp-route-1). The target was about 1.4 nF
+The insertion placed 43,189 decaps in 492,655 um2, 51.1% of the free row area
+of about 964,000 um2 (run mend-1). The target was about 1.4 nF
 (0.5 x 958,000 um2 / 12.70 um2 x 37 fF), an estimate like the capacitance of
 each cell. The share comes out slightly above one half because the target is
 a capacitance and ``sg13g2_decap_4`` gives less of it per area. The router
 then left 0 violations. DRC and LVS of the base's GDS are part of its whole
-sign-off run, which has not been made yet.
+sign-off run.
 
 23.6 Reset synchronizers
 ------------------------
@@ -1584,15 +1584,15 @@ script run on release 1.0's routed block gives the figures beside it.
 =================================  ===================================  ===================================
 Figure                             Release 1.0                          Base
 =================================  ===================================  ===================================
-Pin to bypass output               3.615 ns through 21 cells            1.097 ns through 5 cells
-Worst recovery slack               +0.289 ns                            +3.028 ns
-Its endpoint                       ``u_addr_gen.wf_wr_data[72]``        ``u_addr_gen.fe_req_data[169]``
-Arrival at the endpoint            7.284 ns                             4.551 ns
+Pin to bypass output               3.615 ns through 21 cells            1.242 ns through 6 cells
+Worst recovery slack               +0.289 ns                            +2.941 ns
+Its endpoint                       ``u_addr_gen.wf_wr_data[72]``        ``u_addr_gen.fe_req_data[184]``
+Arrival at the endpoint            7.284 ns                             4.647 ns
 =================================  ===================================  ===================================
 
 The reset trees behind the synchronizer flops keep release 1.0's aim of
 4.6 ns (``RESET_TREE_AIM``). The raw path leaves them about
-7.84 - 0.3 of recovery - 0.24 of uncertainty - 1.097 = 6.2 ns. The 2.7 ns
+7.84 - 0.3 of recovery - 0.24 of uncertainty - 1.242 = 6.1 ns. The 2.7 ns
 that release 1.0's settings file and section 21.2 take for release 1.0's raw
 path was an earlier estimate, and the measured figure is 3.615 ns.
 
@@ -1605,8 +1605,12 @@ marked "Base:" in ``spares/flow/config.mk``.
 =======================  =========  ====================  ================================================
 Setting                  1.0        Base                  Derivation
 =======================  =========  ====================  ================================================
-``FLOW_THREADS``         8          6                     the base's flow runs beside release 1.0's in
-                                                          the landing check, each at a fixed count
+``FLOW_THREADS``         8          6                     the base's flow runs beside another release's
+                                                          in make signoff, each at a fixed count
+``PLACE_DENSITY``        0.72       0.68                  at 0.72 the rows beside the evidence
+                                                          channels filled and the repaired global
+                                                          routes overflowed by 6,820 tracks (run
+                                                          mend-1)
 ``SPARE_PREFIX``         none       ``spare_c``           the prefix of the spare names (section 23.2)
 ``SPARE_PITCH``          none       150 um                the spare check's limit, with no cell farther
                                                           than 75 + 37.5 = 112.5 um from a grid
@@ -1617,7 +1621,7 @@ Setting                  1.0        Base                  Derivation
 ``SPARE_WIDTH``          none       27 um                 the cluster's 80.64 um of cells in three rows
                                                           of 26.88 um by first fit
 ``RESET_SYNC_SHARE``     none       0.5                   halfway from the reset pin to the registers'
-                                                          centre gives a raw path of 1.097 ns
+                                                          centre gives a raw path of 1.242 ns
                                                           (section 23.6)
 ``CTS_CLUSTER_SIZE``     8          7                     one free load on every leaf under the kit's
                                                           fanout limit of 8

@@ -83,16 +83,13 @@ Release    First form        Second form       Third form
                              failed
 =========  ================  ================  ================
 
-With the second form the base's global routing stopped::
-
-   [INFO GRT-0752] Incremental routing of 25 nets left an overflow of 6820.
-   [ERROR GRT-0232] Routing congestion too high.
-
-The first route had 931 edges over the adjusted capacity by 3,124 tracks,
+With the second form the base's global routing stopped on congestion after
+the repair on global routes, with an overflow of 6,820 tracks (the router's
+lines are in ``tools/log_excerpts.rst``, section 6). The first route had 931 edges over the adjusted capacity by 3,124 tracks,
 all with free tracks, near the evidence column's east channels (against 875
 and 2,717 for release 1.4's earlier layout). Repair on the global routes
 then found 484 hold endpoints against 206 before, and could not legalize its
-cells near their nets (``RSZ-9917``, rows near the tie cells full), so the
+cells near their nets, since the rows near the tie cells were full, so the
 repaired routes ran long. Four trials on the same clock tree separated the
 causes:
 

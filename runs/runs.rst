@@ -43,7 +43,20 @@ rel-1.3b    make signoff, release bars, all PASS   0.922     0.000  0.072  0    
 sp-route-1  base GDS, sign-off timing only         0.415     0.000  0.096  0         0    3,334,192 (81.7%)
 sp-sign-1   base, whole sign-off run, PASS         0.415     0.000  0.096  0         0    3,334,192 (81.7%)
 rel-1.4     make signoff, release bars, all PASS   0.415     0.000  0.096  0         0    3,334,192 (81.7%)
+mend-1      1.4 GDS (third form), project checks   0.403     0.000  0.087  0         0    not recorded
+mend-1      1.2 GDS (third form), project checks   0.273     0.000  0.104  0         0    not recorded
+mend-1      1.3 GDS (third form), project checks   0.713     0.000  0.104  0         0    not recorded
+mend-sign1  three releases, --record, not ended    0.403     0.000  0.087  0         0    not recorded
 ==========  =====================================  ========  =====  =====  ========  ===  =================
+
+Rows mend-1 are the layouts of the three releases with the mended RTL (its
+third form, ``mend-1.rst``), with the route check's slacks; the first two
+forms and the base's trials at a density of 0.72 are recorded there. Row
+mend-sign1 is run mend-signoff-1, ``make signoff`` with ``--record`` on the
+same layouts, which had not ended when recorded (``mend-signoff-1.rst``); its
+slacks are release 1.4's route check. Run g140-equiv-1 is the sign-off
+command's equiv check alone on release 1.2's layout, and run density-6 the
+layer densities of release 1.4's; neither has a row.
 
 Trials in a scratch folder between these runs are not listed, except where a
 record names them.

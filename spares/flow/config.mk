@@ -124,8 +124,8 @@ export SCAN_ROW_BIN      = 15
 # ------------------------------------------------------------------------------
 
 # Base: 0.68. At 0.72 the rows beside the evidence channels were full, so
-# the repair on global routes legalized its cells far from their nets
-# (RSZ-9917), and the routes then overflowed by 6,820 tracks there. At 0.68
+# the repair on global routes legalized its cells far from their nets,
+# and the routes then overflowed by 6,820 tracks there. At 0.68
 # the repaired routes keep a free track on every edge.
 export PLACE_DENSITY     = 0.68
 export GPL_TIMING_DRIVEN = 1
