@@ -20,7 +20,7 @@ final DEFs have the same sums), and then ran the whole sign-off command on
 each. The kit's DRC decks ran for about 90 minutes in each lane, and the two
 lanes held up to 44 GB together.
 
-The run had not ended when this record was written, 2 h 50 min after its
+The run had not ended when this record was written, 3 hours after its
 start, so no release is signed off by it yet and ``runs/signoff.csv`` holds no
 figure of it. Its state then is given below.
 
@@ -35,9 +35,9 @@ Release     Passed                                                      Failed
 1.4         lock, design, rebuilt, size, structure, placement,          none yet
             antenna, grid, crossings, lvs, parasitics, electrical,
             slack, corners, bench (16 of 16), power, clocks,
-            constrained, exceptions, sdc, ir (21)
-1.2         the same, with coverage, macros, routing and gatesim        equiv
-            (24 of 24 runs), 25 in all
+            constrained, exceptions, sdc, ir, coverage, drc (23)
+1.2         the same but drc (still running), with macros, routing,     equiv
+            gatesim (24 of 24 runs) and rtl, 26 in all
 1.3         not started
 ==========  ==========================================================  ==============
 
