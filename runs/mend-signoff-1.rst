@@ -20,9 +20,11 @@ final DEFs have the same sums), and then ran the whole sign-off command on
 each. The kit's DRC decks ran for about 90 minutes in each lane, and the two
 lanes held up to 44 GB together.
 
-The run had not ended when this record was written, 3 hours after its
-start, so no release is signed off by it yet and ``runs/signoff.csv`` holds no
-figure of it. Its state then is given below.
+Releases 1.4 and 1.2 ended SIGNOFF FAIL after about 3 h 20 min, each with
+29 checks passed and equiv failed; levels, faults and record did not apply.
+Release 1.3's run had started and had not ended when this record was
+written. No release is signed off by the run, and ``runs/signoff.csv``,
+which holds the figures of passing runs, keeps those from before the mend.
 
 2. Checks
 =========
@@ -32,16 +34,17 @@ The sign-off command's verdicts at that time are listed below.
 ==========  ==========================================================  ==============
 Release     Passed                                                      Failed
 ==========  ==========================================================  ==============
-1.4         lock, design, rebuilt, size, structure, placement,          none yet
+1.4         lock, design, rebuilt, size, structure, placement,          equiv
             antenna, grid, crossings, lvs, parasitics, electrical,
             slack, corners, bench (16 of 16), power, clocks,
-            constrained, exceptions, sdc, ir, coverage, drc (23)
-1.2         the same but drc (still running), with macros, routing,     equiv
-            gatesim (24 of 24 runs) and rtl, 26 in all
-1.3         not started
+            constrained, exceptions, sdc, ir, coverage, drc, macros,
+            routing, gatesim (24 of 24), rtl, mutants, goals (29)
+1.2         the same (29)                                               equiv
+1.3         not ended
 ==========  ==========================================================  ==============
 
-Release 1.2's equiv check failed after 8,264 s::
+Release 1.4's equiv check failed in the same way after 10,317 s, with 1,886
+registers behind the same 327 copies. Release 1.2's failed after 8,264 s::
 
    FAIL  equiv        4 of 6 items passed, 8264 s
            fail outputs: 1 of 337 outputs differ from the synthesised netlist: bev_valid
@@ -75,14 +78,17 @@ Figure                              Release 1.4         Release 1.2
 Throughput, bench run workload      127.556 M cells/s   140.062 M cells/s
 Latency                             9 cycles            9 cycles
 Static IR drop, VDD and VSS         0.22%, 0.08%        0.12%, 0.09%
+Setup slack, worst corner           +0.487 ns           +0.281 ns
+Hold slack, worst corner            +0.088 ns           +0.103 ns
+Power                               96.90 mW            105.49 mW
+Cells after synthesis               96,401              96,641
 ==================================  ==================  ==================
 
 4. Not checked
 ==============
 
-Release 1.4's coverage, mutants, gate-level simulation, equiv, rtl, macros,
-routing, DRC, goals and record checks, release 1.2's rtl, DRC, mutants,
-goals and record checks, release 1.3's whole run and the project's checks of
-the make target had not run or not ended. The project's checks of the same
-layouts passed in run mend-1 and in the landing check. The whole run of each
-release, and then a run with the release bars, is the next work.
+Release 1.3's whole run, the project's checks of the make target, and
+release 1.4's and 1.2's equiv check in a passing run had not run or not
+ended. The project's checks of the same layouts passed in run mend-1 and in
+the landing check. A whole run of each release that passes equiv, and then
+a run with the release bars, is the next work.
