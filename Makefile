@@ -724,8 +724,12 @@ $(foreach release,$(RELEASES),test-check-release-$(release)): test-check-release
 # releases/release_R.commands, which release-R-commands writes from a work
 # tree of that commit. Paths of the project and of the scratch folder are
 # written as ROOT and BUILD, runs of blanks as one. Dropped are Python's
-# byte-code caches, which the tests leave in the copied folders, and the
-# empty settings in the stamps, which change no command.
+# byte-code caches, which the tests leave in the copied folders, the empty
+# settings in the stamps, which change no command, and, from the list of
+# files whose sums make the source copy's stamp, each path that is not one
+# of release R's files: the copy also carries the tests and the documents,
+# which build neither the GDS nor the views and grow with later work. The
+# release's files themselves are compared by check-release-R.
 # test-check-commands-R changes one recipe of the copy's Makefile, and
 # passes only when the check then fails.
 COMMAND_RELEASES     = 1.2 1.3
@@ -755,7 +759,14 @@ define release_commands
 	  sed -e 's|$(abspath $(RELEASE_WORK)/commands_$(1)/build)|BUILD|g' -e "s|$$root|ROOT|g" -e 's|$(abspath $(2))|ROOT|g' \
 	  -e 's| [^ ]*/__pycache__/[^ ]*||g' -e "s/ '[A-Z0-9_]*='//g" \
 	  -e 's/[[:space:]]\+/ /g' -e 's/ $$//' \
-	  $(RELEASE_WORK)/commands_$(1)/dry_run.log > $(3)
+	  $(RELEASE_WORK)/commands_$(1)/dry_run.log > $(RELEASE_WORK)/commands_$(1)/dry_run.sed
+	printf '%s\n' $(RELEASE_FILES_$(1)) > $(RELEASE_WORK)/commands_$(1)/release.files
+	awk 'NR == FNR { release[$$0] = 1; next } \
+	  /^[{] sha256sum / && /source[.]stamp[.]new/ { line = ""; \
+	    for (i = 1; i <= NF; i++) { if ($$i ~ /\// && $$i !~ /^(BUILD|ROOT)/ && !($$i in release)) continue; \
+	      line = line (line == "" ? "" : " ") $$i } \
+	    print line; next } \
+	  { print }' $(RELEASE_WORK)/commands_$(1)/release.files $(RELEASE_WORK)/commands_$(1)/dry_run.sed > $(3)
 endef
 
 # Generated from the release commit's work tree; needs the project's history.
