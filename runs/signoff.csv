@@ -17,20 +17,20 @@ hepatica_bev,timed_endpoints,68264
 hepatica_bev,wire_length_um,5.94887e+06
 hepatica_bev_140,bench_latency_cycles,9
 hepatica_bev_140,bench_mcells_per_s,140.062
-hepatica_bev_140,cell_area_um2,1.89404e+06
+hepatica_bev_140,cell_area_um2,1.8869e+06
 hepatica_bev_140,core_area_um2,4.07917e+06
 hepatica_bev_140,die_area_um2,4.70031e+06
-hepatica_bev_140,excepted_endpoints,8856
+hepatica_bev_140,excepted_endpoints,8464
 hepatica_bev_140,exceptions,18
-hepatica_bev_140,hold_slack_ns,0.102299
+hepatica_bev_140,hold_slack_ns,0.103359
 hepatica_bev_140,max_delays_ns,7.14
 hepatica_bev_140,multicycles,3
 hepatica_bev_140,period_ns,7.14
-hepatica_bev_140,power_mw,104.992
-hepatica_bev_140,setup_slack_ns,0.171052
-hepatica_bev_140,synth_cells,96794
-hepatica_bev_140,timed_endpoints,68287
-hepatica_bev_140,wire_length_um,5.89097e+06
+hepatica_bev_140,power_mw,105.49
+hepatica_bev_140,setup_slack_ns,0.281406
+hepatica_bev_140,synth_cells,96641
+hepatica_bev_140,timed_endpoints,68114
+hepatica_bev_140,wire_length_um,6.01326e+06
 hepatica_bev_eco1,bench_latency_cycles,9
 hepatica_bev_eco1,bench_mcells_per_s,127.556
 hepatica_bev_eco1,cell_area_um2,1.88271e+06
@@ -65,17 +65,17 @@ hepatica_bev_l2,timed_endpoints,52857
 hepatica_bev_l2,wire_length_um,4.57833e+06
 hepatica_bev_spares,bench_latency_cycles,9
 hepatica_bev_spares,bench_mcells_per_s,127.556
-hepatica_bev_spares,cell_area_um2,1.94519e+06
+hepatica_bev_spares,cell_area_um2,1.93977e+06
 hepatica_bev_spares,core_area_um2,4.07917e+06
 hepatica_bev_spares,die_area_um2,4.70031e+06
-hepatica_bev_spares,excepted_endpoints,8856
+hepatica_bev_spares,excepted_endpoints,8464
 hepatica_bev_spares,exceptions,18
-hepatica_bev_spares,hold_slack_ns,0.091635
+hepatica_bev_spares,hold_slack_ns,0.087555
 hepatica_bev_spares,max_delays_ns,7.84
 hepatica_bev_spares,multicycles,3
 hepatica_bev_spares,period_ns,7.84
-hepatica_bev_spares,power_mw,96.7156
-hepatica_bev_spares,setup_slack_ns,0.332373
-hepatica_bev_spares,synth_cells,96292
-hepatica_bev_spares,timed_endpoints,68287
-hepatica_bev_spares,wire_length_um,5.89502e+06
+hepatica_bev_spares,power_mw,96.8985
+hepatica_bev_spares,setup_slack_ns,0.486669
+hepatica_bev_spares,synth_cells,96401
+hepatica_bev_spares,timed_endpoints,68114
+hepatica_bev_spares,wire_length_um,5.95061e+06
