@@ -49,20 +49,20 @@ hepatica_bev_eco1,timed_endpoints,68288
 hepatica_bev_eco1,wire_length_um,5.95433e+06
 hepatica_bev_l2,bench_latency_cycles,9
 hepatica_bev_l2,bench_mcells_per_s,63.778
-hepatica_bev_l2,cell_area_um2,1.40279e+06
+hepatica_bev_l2,cell_area_um2,1.38838e+06
 hepatica_bev_l2,core_area_um2,3.79464e+06
 hepatica_bev_l2,die_area_um2,3.87992e+06
-hepatica_bev_l2,excepted_endpoints,8076
+hepatica_bev_l2,excepted_endpoints,7682
 hepatica_bev_l2,exceptions,18
-hepatica_bev_l2,hold_slack_ns,0.070769
+hepatica_bev_l2,hold_slack_ns,0.103714
 hepatica_bev_l2,max_delays_ns,7.84
 hepatica_bev_l2,multicycles,3
 hepatica_bev_l2,period_ns,7.84
-hepatica_bev_l2,power_mw,73.864
-hepatica_bev_l2,setup_slack_ns,1.08381
-hepatica_bev_l2,synth_cells,68362
-hepatica_bev_l2,timed_endpoints,52857
-hepatica_bev_l2,wire_length_um,4.57833e+06
+hepatica_bev_l2,power_mw,73.9827
+hepatica_bev_l2,setup_slack_ns,0.999965
+hepatica_bev_l2,synth_cells,68279
+hepatica_bev_l2,timed_endpoints,52683
+hepatica_bev_l2,wire_length_um,4.5332e+06
 hepatica_bev_spares,bench_latency_cycles,9
 hepatica_bev_spares,bench_mcells_per_s,127.556
 hepatica_bev_spares,cell_area_um2,1.93977e+06
