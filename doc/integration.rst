@@ -23,8 +23,8 @@ release.
 
 At 4 lanes the block delivers 127.556 M cells/s when the fetch engine keeps
 pace, measured by the testbench over the 24,576 cells of bench run
-``workload`` in the sign-off run of run mend-signoff-1. The latency from the return
-beat that holds a cell's last sample to the cell's output is 9 core_clk
+``workload`` in the sign-off run of run mend-release-1. The latency from the
+return beat that holds a cell's last sample to the cell's output is 9 core_clk
 cycles, 70.6 ns, at every cell of every bench run.
 
 2 Clocks and resets
@@ -388,10 +388,9 @@ without changing its floorplan. What the chip changes to take the grade:
   cell's last sample to its output. A frame of 768 x 1024 cells is active for
   5.62 ms, so the fetch engine must sustain the higher request rate for that
   time.
-* **Power and IR.** The grade's static drop is 0.12% of the supply on VDD and
-  0.09% on VSS, fed over the supply pin shapes on TopMetal2 (run
-  mend-signoff-1); before the mend it took 104.99 mW at the workload and the
-  typical corner (run g140-2). The grid and the supply pins are those of
+* **Power and IR.** The grade takes 105.49 mW at the workload and the typical
+  corner, and its static drop is 0.12% of the supply on VDD and 0.09% on VSS,
+  fed over the supply pin shapes on TopMetal2 (run mend-release-1). The grid and the supply pins are those of
   release 1.4, so the chip's straps land on the same TopMetal2 straps.
 * **Metal fill.** The grade's routed block keeps +0.163 ns of setup at the
   slow corner with 10% more wire capacitance and +0.105 ns with 15% (run
@@ -426,10 +425,9 @@ those of releases 1.2 and 1.4. What a chip changes to take it:
   4.33 ms of the 16.67 ms frame for the blanking work. ``bev_valid`` is high
   in every second cycle of a frame. Each cell leaves 9 cycles (70.6 ns) after
   the return beat with its last sample, its second beat.
-* **Power and IR.** Before the mend the derivative took 73.86 mW at the
-  workload and the typical corner, with a static drop of 0.11% of the supply
-  on the worst rail (run l2-signoff-1). The figures of the mended layout come
-  with its sign-off run, which has not ended. The grid is release 1.0's plan
+* **Power and IR.** The derivative takes 73.98 mW at the workload and the
+  typical corner, and its static drop is 0.13% of the supply on VDD and 0.07%
+  on VSS (run mend-release-1). The grid is release 1.0's plan
   on the new outline, with the supply pins on the TopMetal2 straps, so the
   chip's straps land on them.
 * **Metal fill.** The routed block keeps +0.669 ns of setup at the slow
@@ -479,10 +477,9 @@ to take the base:
 * **Decoupling.** The block carries 43,189 decoupling cells (492,655 um2) on
   VDD, about 1.4 nF by an estimate from their devices' gate area, inserted
   before detailed routing. The chip's supply analysis can count them.
-* **Power and IR.** The base's static drop is 0.22% of the supply on VDD and
-  0.08% on VSS, fed over the supply pin shapes on TopMetal2 (run
-  mend-signoff-1); before the mend it took 96.72 mW at the workload and the
-  typical corner (run sp-signoff-1). The grid and the supply pins are
+* **Power and IR.** The base takes 96.90 mW at the workload and the typical
+  corner, and its static drop is 0.22% of the supply on VDD and 0.08% on VSS,
+  fed over the supply pin shapes on TopMetal2 (run mend-release-1). The grid and the supply pins are
   release 1.0's, so the chip's straps land on the same TopMetal2 straps.
 * **Metal fill.** The block carries no metal or active fill, so the chip's
   fill step must fill over it. Every metal layer from Metal1 to TopMetal2
@@ -491,8 +488,9 @@ to take the base:
   35.51%, above its minimum.
 
 The timing of the base by the flow's extraction is given below (route check
-and ``make sp-fill-exposure`` of run mend-1). The sign-off command's slack
-check passed on the same layout in run mend-signoff-1.
+and ``make sp-fill-exposure`` of run mend-1). The sign-off command gives
++0.487 ns of setup and +0.088 ns of hold on the same layout (run
+mend-release-1).
 
 ====================================  ==========
 Figure                                Base

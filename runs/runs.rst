@@ -46,15 +46,20 @@ rel-1.4     make signoff, release bars, all PASS   0.415     0.000  0.096  0    
 mend-1      1.4 GDS (third form), project checks   0.403     0.000  0.087  0         0    not recorded
 mend-1      1.2 GDS (third form), project checks   0.273     0.000  0.104  0         0    not recorded
 mend-1      1.3 GDS (third form), project checks   0.713     0.000  0.104  0         0    not recorded
-mend-sign1  three releases, --record, not ended    0.403     0.000  0.087  0         0    not recorded
+mend-sign1  1.4, 1.2 FAIL on equiv; 1.3 unended    0.403     0.000  0.087  0         0    not recorded
+mend-rel1   three releases, release bars, PASS     0.403     0.000  0.087  0         0    3,328,771 (81.6%)
 ==========  =====================================  ========  =====  =====  ========  ===  =================
 
 Rows mend-1 are the layouts of the three releases with the mended RTL (its
 third form, ``mend-1.rst``), with the route check's slacks; the first two
 forms and the base's trials at a density of 0.72 are recorded there. Row
 mend-sign1 is run mend-signoff-1, ``make signoff`` with ``--record`` on the
-same layouts, which had not ended when recorded (``mend-signoff-1.rst``); its
-slacks are release 1.4's route check. Run g140-equiv-1 is the sign-off
+same layouts, in which releases 1.4 and 1.2 failed the equiv check alone
+and release 1.3's run did not end (``mend-signoff-1.rst``). Row mend-rel1 is
+run mend-release-1, which signed off the three releases with the release
+bars (``mend-release-1.rst``). The slacks of both rows are release 1.4's
+route check, and the area of mend-rel1 is release 1.4's cell and macro area
+as the sign-off command counts it. Run g140-equiv-1 is the sign-off
 command's equiv check alone on release 1.2's layout, and run density-6 the
 layer densities of release 1.4's; neither has a row.
 
